@@ -1003,7 +1003,9 @@ def phase_stretch(random_source):
 
 
 def case_resets():
-    config = tof.Config(recip_shift=1, amp_min=3)
+    # Reset values throughout, so that after presetn only the configuration
+    # that the top sends again reaches the core
+    config = tof.Config()
     case = Case("resets", "four independent frames for resets in mid-traffic", config, seed=4)
     source = case.random
     scenes = [object_scene(offset) for offset in (0, 4, 8, 12)]

@@ -58,6 +58,7 @@ module desmodium_tof_tb;
     localparam logic [31:0] CTRL_RESET      = 32'h0000_080F;
     localparam logic [31:0] SHIFT_MASK      = 32'h0000_0F00;
     localparam int          STALE_SHIFT     = 3;
+    localparam logic [31:0] STALE_AMP_MIN   = 32'h0000_FFFF;
     localparam int          STATUS_PASS_BIT = 12;
 
     localparam logic [4:0]  IRQ_DROPPED     = 5'b00010;
@@ -1131,18 +1132,6 @@ module desmodium_tof_tb;
             @(negedge pclk);
     endtask
 
-    // Software restores only the registers whose wanted value differs from
-    // the reset value that it reads back after presetn
-    task automatic restore_configuration(logic [31:0] ctrl, logic [31:0] amp_min,
-                                         logic [31:0] irq_enable);
-        if (ctrl !== CTRL_RESET)
-            apb_write(REG_CTRL, ctrl);
-        if (amp_min !== '0)
-            apb_write(REG_AMP_MIN, amp_min);
-        if (irq_enable !== '0)
-            apb_write(REG_IRQ_ENABLE, irq_enable);
-    endtask
-
     // Configuration written again after presetn
     task automatic rewrite_configuration();
         logic [31:0] ctrl;
@@ -1747,16 +1736,13 @@ module desmodium_tof_tb;
         real         at_ns;
         real         length_ns;
         real         start;
-        logic [31:0] wanted_ctrl;
-        logic [31:0] wanted_amp_min;
-        logic [31:0] wanted_irq_enable;
         logic [31:0] stale_ctrl;
         logic [31:0] status_before_write;
         logic [31:0] status_after_reset;
         real         window_start;
 
-        // In the next frame, well before its pass, so that the configuration
-        // is written again before the pass takes it
+        // In the next frame, well before its pass, so that the resent
+        // configuration is in place before the pass takes it
         wait_script_done();
         at_ns = -1.0;
         if (frame_after($realtime) >= 0)
@@ -1768,16 +1754,20 @@ module desmodium_tof_tb;
         wait_until(at_ns);
         apb_read(REG_IRQ_STATUS, status_before);
 
-        // Stale shift just before the reset
-        wanted_ctrl       = config_ctrl;
-        wanted_amp_min    = config_amp_min;
-        wanted_irq_enable = config_irq_enable;
-        stale_ctrl        = (CTRL_RESET & ~SHIFT_MASK) | (32'(STALE_SHIFT) << 8);
+        // The case must run on the reset configuration. Software then writes
+        // nothing after presetn, and only the resend replaces the stale values.
+        if (config_ctrl !== CTRL_RESET || config_amp_min !== '0 || config_irq_enable !== '0)
+            fail($sformatf("case %s: CTRL %h, AMP_MIN %h, IRQ_ENABLE %h differ from reset, so the resend after presetn is not tested",
+                           case_name, config_ctrl, config_amp_min, config_irq_enable));
+
+        // Stale shift and amplitude bound just before the reset
+        stale_ctrl   = (CTRL_RESET & ~SHIFT_MASK) | (32'(STALE_SHIFT) << 8);
         window_start = $realtime;
         apb_read(REG_STATUS, status_before_write);
         if (status_before_write[STATUS_PASS_BIT])
-            fail("a frame-end pass runs where the stale shift is written before presetn");
+            fail("a frame-end pass runs where the stale configuration is written before presetn");
         apb_write(REG_CTRL, stale_ctrl);
+        apb_write(REG_AMP_MIN, STALE_AMP_MIN);
         repeat (CONFIG_APPLY_CYCLES) @(negedge pclk);
 
         // Reset, release and first access
@@ -1808,19 +1798,18 @@ module desmodium_tof_tb;
         // window, so a pass that started after the stale write still runs here.
         apb_read(REG_STATUS, status_after_reset);
         if (status_after_reset[STATUS_PASS_BIT])
-            fail("a frame-end pass started between the stale CTRL write and presetn");
+            fail("a frame-end pass started between the stale configuration write and presetn");
         if ($realtime - window_start > real'(PASS_CYCLES_SPEC) * core_period_ns)
-            fail($sformatf("stale CTRL write %.1f ns before the check, longer than a pass",
+            fail($sformatf("stale configuration write %.1f ns before the check, longer than a pass",
                            $realtime - window_start));
 
-        // The core must now hold the reset configuration, so CTRL is written
-        // only when the case wants another shift or lane enable
+        // Nothing is written back. A core that kept the stale values flags
+        // every pixel as low amplitude and scales with the wrong shift.
         config_ctrl       = CTRL_RESET;
         config_amp_min    = '0;
         config_irq_enable = '0;
-        $display("[%.1f ns] after presetn: CTRL %h, AMP_MIN %h, IRQ_ENABLE %h wanted, reset values are not written",
-                 $realtime, wanted_ctrl, wanted_amp_min, wanted_irq_enable);
-        restore_configuration(wanted_ctrl, wanted_amp_min, wanted_irq_enable);
+        $display("[%.1f ns] after presetn: the frames that follow are compared on the resent reset configuration",
+                 $realtime);
         release_background();
 
         wait_frames_done();
