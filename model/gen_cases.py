@@ -993,6 +993,54 @@ PHASE_EXTRA = 8
 PHASE_LAST_IDLE = 48
 
 
+# reset_core resets the core in the last subframe of frame 1, where the lanes
+# cannot lock again before its EOF, so no pass runs until frame 2 is done.
+# There every lane alternates two pixels of bank 1, which keeps a write-back
+# pending in about half the cycles. Frame 2 sends no bank 1 update at A and
+# both pixels first among the bank 1 updates at B, so that a write-back
+# register that kept its word or its request through the reset adds it there.
+KEPT_PIXELS = (tof.lane_pixel(5, 9), tof.lane_pixel(5, 13))
+KEPT_BANK   = tof.bank_of(KEPT_PIXELS[0])
+
+
+def retarget(items, choose):
+    """Data items with every update rewritten by choose(update), in order."""
+    return [("data", *(choose(update) for update in item[1:])) if item[0] == "data" else item
+            for item in items]
+
+
+def kept_pixel_words(items, number, freq):
+    """A lane's words in frames 1 and 2, shaped for the write-back check."""
+    sent = []
+
+    def alternate(update):
+        pixel, window, count = tof.unpack_update(update)
+        side = len(sent) % 2
+        sent.append(side)
+        return tof.pack_update(KEPT_PIXELS[side], side, count)
+
+    def off_bank(update):
+        pixel, window, count = tof.unpack_update(update)
+        if tof.bank_of(pixel) != KEPT_BANK:
+            return update
+        return tof.pack_update(pixel ^ 1, window, count)
+
+    def kept_first(update):
+        pixel, window, count = tof.unpack_update(update)
+        if tof.bank_of(pixel) != KEPT_BANK or len(sent) == len(KEPT_PIXELS):
+            return update
+        sent.append(pixel)
+        return tof.pack_update(KEPT_PIXELS[len(sent) - 1], window, count)
+
+    if number == 1 and freq == tof.FREQ_B:
+        return retarget(items, alternate)
+    if number == 2 and freq == tof.FREQ_A:
+        return retarget(items, off_bank)
+    if number == 2 and freq == tof.FREQ_B:
+        return retarget(items, kept_first)
+    return items
+
+
 def phase_stretch(random_source):
     """Data runs of 8 to 43 words between IDLE runs, for one lane."""
     items = []
@@ -1018,6 +1066,7 @@ def case_resets():
             per_lane = [case.scene_words(scene, lane, freq, RESET_WORDS, scale) for lane in range(tof.LANES)]
             if freq == tof.FREQ_A:
                 per_lane[number] += phase_stretch(source)
+            per_lane = [kept_pixel_words(items, number, freq) for items in per_lane]
             case.data(per_lane)
         case.eof()
         if number + 2 < len(scenes):

@@ -1547,6 +1547,25 @@ module desmodium_tof_tb;
         return -1.0;
     endfunction
 
+    // Random time in the data of a frame's last subframe on lane 0, negative
+    // when that subframe is too short
+    function automatic real last_subframe_time(int frame, real after_first_ns, real before_last_ns);
+        int last;
+        real first_ns;
+        real last_ns;
+        last = -1;
+        for (int subframe = 0; subframe < subframe_count[0]; subframe++)
+            if (subframe_frame[0][subframe] == frame)
+                last = subframe;
+        if (last < 0 || data_words[0][last] < 64)
+            return -1.0;
+        first_ns = word_time(0, data_first[0][last]) + after_first_ns;
+        last_ns  = word_time(0, data_last[0][last]) - before_last_ns;
+        if (last_ns < first_ns)
+            return -1.0;
+        return random_real(first_ns, last_ns);
+    endfunction
+
     task automatic require_recovery_frame(string what);
         for (int frame = 0; frame < eof_count; frame++)
             if ((frame_class[frame] == FRAME_EXACT || frame_class[frame] == FRAME_NO_DEPTH)
@@ -1701,7 +1720,7 @@ module desmodium_tof_tb;
         check_lane_counters();
     endtask
 
-    // Core reset mid-traffic, then mid-pass
+    // Core reset mid-traffic, then mid-pass, then in a frame's last subframe
     task automatic scenario_reset_core();
         real at_ns;
         int  frame;
@@ -1717,6 +1736,17 @@ module desmodium_tof_tb;
 
         wait_until(eof_time[frame] + random_real(800.0, 1600.0));
         core_reset_alone(CORE_RESET_MIN_NS, "mid-pass");
+
+        // In the last subframe of the next frame no pass follows before the
+        // frame after it, so that frame must show nothing that a bank held
+        // before the reset
+        at_ns = last_subframe_time(frame + 1, 400.0, 800.0);
+        if (at_ns < $realtime) begin
+            fail($sformatf("case %s: no last subframe after frame %0d for the core reset", case_name, frame));
+            return;
+        end
+        wait_until(at_ns);
+        core_reset_alone(random_real(200.0, 400.0), "last subframe");
 
         wait_table_complete();
         require_recovery_frame("the core resets");
