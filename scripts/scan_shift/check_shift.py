@@ -41,13 +41,16 @@ def held_item(time, cycle):
 # ----------------------------------------------------------------------------
 
 def read_log(path):
+    """Pattern and output per chain, and the flop contents at each capture."""
     values = {"IN": {}, "OUT": {}, "STATE": {}}
     done = False
     with open(path) as stream:
         for line in stream:
             words = line.split()
-            if len(words) == 3 and words[0] in values:
+            if len(words) == 3 and words[0] in ("IN", "OUT"):
                 values[words[0]][int(words[1])] = words[2][::-1]
+            elif len(words) == 4 and words[0] == "STATE":
+                values["STATE"].setdefault(int(words[1]), []).append((int(words[2]), words[3][::-1]))
             elif line.startswith("SHIFT DONE"):
                 done = True
     return values, done
@@ -88,8 +91,9 @@ def main():
 
         pattern = values["IN"].get(number)
         seen = values["OUT"].get(number)
-        state = values["STATE"].get(number)
-        if pattern is None or seen is None or state is None or len(state) != len(flops):
+        captures = values["STATE"].get(number)
+        if pattern is None or seen is None or not captures \
+                or any(len(state) != len(flops) for _, state in captures):
             results.append({"chain": chain["scan_in"], "pass": False, "reason": "no simulation result"})
             print(f"{chain['scan_in']:<12} no simulation result")
             failures += 1
@@ -101,13 +105,13 @@ def main():
         measured_parity = f"{found[0][1]}" if len(found) == 1 else "-"
 
         # Every flop holds the bit that its place in the chain predicts
-        last_cycle = len(pattern) - 1
         wrong = 0
-        for flop, time, bit in zip(flops, times, state):
-            item = held_item(time, last_cycle)
-            expected = (int(pattern[item]) ^ flop["si_parity"]) ^ 1
-            if bit not in "01" or int(bit) != expected:
-                wrong += 1
+        for position, (flop, time) in enumerate(zip(flops, times)):
+            for cycle, state in captures:
+                expected = int(pattern[held_item(time, cycle)]) ^ flop["si_parity"] ^ 1
+                if state[position] not in "01" or int(state[position]) != expected:
+                    wrong += 1
+                    break
 
         passed = shift_ok and wrong == 0 and len(flops) > 0
         failures += not passed

@@ -14,6 +14,7 @@ PERIOD_NS  = 10.0
 DRIVE_NS   = 2.5
 SAMPLE_NS  = 8.5
 MARGIN     = 100
+CAPTURES   = 8
 
 
 def prbs(seed, count):
@@ -112,20 +113,30 @@ def main():
     emit(f"            #{SAMPLE_NS - DRIVE_NS};")
     for number, chain in enumerate(chains):
         emit(f"            seen_{number}[cycle] = scan_out[{bit_index(chain['scan_out'])}];")
+    emit(f"            if (cycle >= CYCLES - {CAPTURES})")
+    emit("                capture;")
     emit("        end")
     emit("")
-
-    # Flop contents after the last sample, in chain order
-    for number, chain in enumerate(chains):
-        for position, flop in enumerate(chain["flops"]):
-            emit(f"        state_{number}[{position}] = {reference(flop['path'])}.QN;")
     for number, chain in enumerate(chains):
         emit(f"        $display(\"IN {number} %b\", pattern_{number});")
         emit(f"        $display(\"OUT {number} %b\", seen_{number});")
-        emit(f"        $display(\"STATE {number} %b\", state_{number});")
     emit("        $display(\"SHIFT DONE\");")
     emit("        $finish;")
     emit("    end")
+    emit("")
+
+    # Flop contents in chain order, taken at the samples of the last cycles.
+    # Two flops that trade places hold the same bits at one sample with
+    # odds of one half, and at all of them with odds of 2^-CAPTURES.
+    emit("    task capture;")
+    emit("        begin")
+    for number, chain in enumerate(chains):
+        for position, flop in enumerate(chain["flops"]):
+            emit(f"            state_{number}[{position}] = {reference(flop['path'])}.QN;")
+    for number, chain in enumerate(chains):
+        emit(f"            $display(\"STATE {number} %0d %b\", cycle, state_{number});")
+    emit("        end")
+    emit("    endtask")
     emit("")
     emit("endmodule")
 
