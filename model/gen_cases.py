@@ -1086,7 +1086,10 @@ def case_resets():
         f"{PHASE_EXTRA} to {PHASE_RUNS + PHASE_EXTRA - 1} data words without counts, each after "
         f"{PHASE_IDLE} IDLE words, for lane\n"
         "resets at every write pointer phase. The fourth frame comes 28 us after the\n"
-        "third, so that it is compared in full after a reload of the unwrap table.")
+        "third, so that it is compared in full after a reload of the unwrap table.\n"
+        "Frame 1 B sends every update of every lane to pixels (5, 9) and (5, 13) of the\n"
+        "lane in turn, frame 2 A has no bank 1 update, and in frame 2 B these two\n"
+        "pixels take the first bank 1 updates. The configuration is the reset one.")
     return case
 
 
