@@ -1,0 +1,49 @@
+# ============================================================================
+# top_parasitics.tcl
+# Top netlist and parasitics for the flat timing runs
+# ============================================================================
+
+# Run in openroad. TOP_PARASITICS chooses the source: "extract" for a routed
+# database, with the platform's extraction rules as the flow's final report
+# uses them, or "placement" for a placed one, estimated from the platform's
+# wire RC.
+
+read_db $::env(TOP_ODB)
+foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+# Taps, fillers and other cells without a timing view stay out of the
+# netlist, as in the flow's own 6_final.v.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} continue
+        if {[llength [get_lib_cells -quiet */[$master getName]]]} continue
+        lappend physical_only [$master getName]
+    }
+}
+write_verilog -remove_cells $physical_only $::env(TOP_NETLIST_OUT)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+switch $::env(TOP_PARASITICS) {
+    extract {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(TOP_SPEF_OUT)
+    }
+    placement {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement -spef_file $::env(TOP_SPEF_OUT)
+    }
+    default {
+        error "TOP_PARASITICS is $::env(TOP_PARASITICS), not extract or placement"
+    }
+}
