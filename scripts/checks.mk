@@ -251,8 +251,8 @@ checks_expect_fail = \
         level-figures-negative
 checks-negative: flat-timing-negative clock-targets-negative gray-targets-negative level-figures-negative
 
-# A margin of one core period; a foreign line; a SPEF cut short, which
-# leaves drivers without parasitics; a SPEF that is not there
+# A margin of one core period; a foreign line; a SPEF cut short between two
+# nets, which leaves drivers without parasitics; a SPEF that is not there
 flat-timing-negative: $(CHECKS_FLAT_LANE)
 	$(call checks_expect_fail,$(PYTHON) $(CHECKS_TIMING)/check_targets.py flat \
 	    --setup-margin 943 $(CHECKS_FLAT_LANE),MISS tof_lane func SS setup)
@@ -260,12 +260,13 @@ flat-timing-negative: $(CHECKS_FLAT_LANE)
 	sed '3i setup of everything' $(firstword $(CHECKS_FLAT_LANE)) > $(CHECKS_BAD)/tof_lane-func-SS.rpt
 	$(call checks_expect_fail,$(PYTHON) $(CHECKS_TIMING)/check_targets.py flat \
 	    $(CHECKS_BAD)/tof_lane-func-SS.rpt,unparsed line)
-	head -n 200000 $(LANE_FINAL_SPEF) > $(CHECKS_BAD)/short.spef
+	awk 'NR > 200000 && /^\*D_NET/ { exit } { print }' $(LANE_FINAL_SPEF) > $(CHECKS_BAD)/short.spef
 	$(call checks_sta,flat_timing,$(CHECKS_BAD)/short/tof_lane-func-SS.rpt,$(CHECKS_BAD)/short.spef)
 	$(call checks_expect_fail,$(PYTHON) $(CHECKS_TIMING)/check_targets.py flat \
 	    $(CHECKS_BAD)/short/tof_lane-func-SS.rpt,loaded drivers without parasitics)
-	$(call checks_expect_fail,$(call checks_sta,flat_timing,$(CHECKS_BAD)/missing/tof_lane-func-SS.rpt,\
-	    $(CHECKS_BAD)/missing.spef),is missing)
+	$(call checks_expect_fail,\
+	    $(call checks_sta,flat_timing,$(CHECKS_BAD)/missing/tof_lane-func-SS.rpt,$(CHECKS_BAD)/missing.spef),\
+	    is missing)
 
 # A tighter rx_clk skew; a report whose session stopped early
 clock-targets-negative: $(CHECKS_CLOCKS_LANE)
