@@ -13,6 +13,7 @@ FLOORPLAN_PY := $(PYTHON_EXE) $(TOP_FLOW)/floorplan.py
 
 # Views of the partition, written from its own build by top.mk
 LANE_VIEWS   ?= $(TOP_BUILD)/abstract
+export LANE_VIEWS
 export LANE_LEF = $(LANE_VIEWS)/tof_lane.lef
 
 export PROJECT_ROOT
@@ -119,9 +120,13 @@ export SKIP_REPORT_METRICS           = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The top's own trunk feeds a tap for each cluster of registers, and the
+# tree builder builds below the taps only (pre_cts.tcl). The partition pins
+# hang on the trunk, and taps and partitions are balanced by delay buffers
+# (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING        = 1
-export PRE_CTS_TCL                   = $(COMMON_FLOW)/pre_cts.tcl
-export POST_CTS_TCL                  = $(COMMON_FLOW)/post_cts.tcl
+export PRE_CTS_TCL                   = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL                  = $(TOP_FLOW)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -130,3 +135,4 @@ export POST_CTS_TCL                  = $(COMMON_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER             = M2
 export MIN_CLK_ROUTING_LAYER         = M4
 export MAX_ROUTING_LAYER             = M7
+export POST_GLOBAL_ROUTE_TCL         = $(COMMON_FLOW)/post_global_route.tcl

@@ -117,4 +117,4 @@ export POST_CTS_TCL              = $(LANE_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER         = M2
 export MIN_CLK_ROUTING_LAYER     = M4
 export MAX_ROUTING_LAYER         = M6
-export POST_GLOBAL_ROUTE_TCL     = $(LANE_FLOW)/post_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL     = $(COMMON_FLOW)/post_global_route.tcl

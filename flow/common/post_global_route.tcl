@@ -1,6 +1,6 @@
 # ============================================================================
 # post_global_route.tcl
-# Antenna repair and reports of tof_lane after global routing
+# Antenna repair and stage reports after global routing
 # ============================================================================
 
 source $::env(COMMON_FLOW)/report_stage.tcl
