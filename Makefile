@@ -83,18 +83,34 @@ lane-image:
 # Lane partition: views
 # ----------------------------------------------------------------------------
 
-# One session per corner: with several corners loaded, the fast view would
-# take the slow corner's clock-to-output.
-LANE_VIEWS     := $(BUILD)/views/tof_lane
+# Views for the top and for hand-off, written from the final database in a
+# work folder of their own: one session per corner, since with several
+# corners loaded the fast view would take the slow corner's clock-to-output,
+# and from the final SDC without its driving cells, which write_timing_model
+# would count into every arc.
+LANE_VIEWS         := $(BUILD)/views/tof_lane
+LANE_VIEWS_WORK    := $(LANE_WORK)/views
+LANE_VIEWS_RESULTS := $(LANE_VIEWS_WORK)/results/asap7/tof_lane/base
+
+$(LANE_RESULTS)/6_final.odb:
+	$(call lane_orfs,finish)
 
 .PHONY: lane-views
-lane-views: lane-final
-	mkdir -p $(LANE_VIEWS)
-	$(call lane_orfs,do-generate_abstract CORNERS=slow)
-	$(call lane_orfs,do-generate_abstract CORNERS=fast)
-	cp $(LANE_RESULTS)/tof_lane_slow.lib $(LANE_RESULTS)/tof_lane_fast.lib $(LANE_VIEWS)/
-	cp $(LANE_RESULTS)/tof_lane.lef $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_final.sdc $(LANE_VIEWS)/
+lane-views: $(LANE_VIEWS)/tof_lane.lef
+
+$(LANE_VIEWS)/tof_lane.lef: $(LANE_RESULTS)/6_final.odb
+	rm -rf $(LANE_VIEWS_WORK) $(LANE_VIEWS)
+	mkdir -p $(LANE_VIEWS_RESULTS) $(LANE_VIEWS)
+	ln -s $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS_RESULTS)/6_final.odb
+	ln -s $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS_RESULTS)/6_final.spef
+	sed '/^set_driving_cell/d' $(LANE_RESULTS)/6_final.sdc > $(LANE_VIEWS_RESULTS)/6_final.sdc
+	$(call orfs,$(LANE_CONFIG),$(LANE_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow)
+	$(call orfs,$(LANE_CONFIG),$(LANE_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast)
+	$(call orfs,$(LANE_CONFIG),$(LANE_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
+	cp $(LANE_VIEWS_RESULTS)/tof_lane.lef $(LANE_VIEWS_RESULTS)/tof_lane_slow.lib \
+	    $(LANE_VIEWS_RESULTS)/tof_lane_fast.lib $(LANE_VIEWS_RESULTS)/tof_lane_typical.lib $(LANE_VIEWS)/
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/
 	cp constraints/tof_lane_func.sdc constraints/tof_lane_shift.sdc $(LANE_VIEWS)/
 
 VIEW_TARGETS   += lane-views

@@ -14,52 +14,15 @@ TOP_OBJECTS    := $(TOP_WORK)/objects/asap7/desmodium_tof/base
 TOP_SIGNOFF    := signoff/desmodium_tof.toml
 TOP_NETLIST    := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLAN       := $(TOP_OBJECTS)/floorplan_data.tcl
-TOP_LANE_VIEWS := $(TOP_WORK)/abstract
+TOP_LANE_VIEWS := $(LANE_VIEWS)
 
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(1) LANE_VIEWS=$(TOP_LANE_VIEWS))
-
-# ----------------------------------------------------------------------------
-# Partition views for the top
-# ----------------------------------------------------------------------------
-
-# Until the partition is routed, the top is planned on views of its latest
-# placed or floorplanned database. They are written in a work folder of the
-# top's own, one session per corner (typical too, for sign-off's TT runs),
-# from the stage's SDC without its driving cells, which write_timing_model
-# would count into every arc.
-TOP_ABSTRACT_WORK    := $(TOP_WORK)/abstract_work
-TOP_ABSTRACT_RESULTS := $(TOP_ABSTRACT_WORK)/results/asap7/tof_lane/base
-TOP_ABSTRACT_STAGES  := 6_final 5_route 4_cts 3_place 2_floorplan
-top_abstract_stage    = $(firstword $(foreach stage,$(TOP_ABSTRACT_STAGES),\
-                            $(if $(wildcard $(LANE_RESULTS)/$(stage).odb),$(stage))))
-
-.PHONY: top-lane-abstract
-top-lane-abstract:
-	@test -n "$(top_abstract_stage)" || { echo "top-lane-abstract: no tof_lane database under $(LANE_RESULTS)"; exit 1; }
-	rm -rf $(TOP_ABSTRACT_WORK)
-	mkdir -p $(TOP_ABSTRACT_RESULTS) $(TOP_LANE_VIEWS)
-	ln -s $(LANE_RESULTS)/$(top_abstract_stage).odb $(TOP_ABSTRACT_RESULTS)/$(top_abstract_stage).odb
-	if [ -f $(LANE_RESULTS)/$(top_abstract_stage).spef ]; then \
-	    ln -s $(LANE_RESULTS)/$(top_abstract_stage).spef $(TOP_ABSTRACT_RESULTS)/$(top_abstract_stage).spef; fi
-	sed '/^set_driving_cell/d' $(LANE_RESULTS)/$(top_abstract_stage).sdc \
-	    > $(TOP_ABSTRACT_RESULTS)/$(top_abstract_stage).sdc
-	$(call orfs,$(LANE_CONFIG),$(TOP_ABSTRACT_WORK),do-generate_abstract \
-	    ABSTRACT_SOURCE=$(top_abstract_stage) CORNERS=slow)
-	$(call orfs,$(LANE_CONFIG),$(TOP_ABSTRACT_WORK),do-generate_abstract \
-	    ABSTRACT_SOURCE=$(top_abstract_stage) CORNERS=fast)
-	$(call orfs,$(LANE_CONFIG),$(TOP_ABSTRACT_WORK),do-generate_abstract \
-	    ABSTRACT_SOURCE=$(top_abstract_stage) CORNERS=typical \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
-	cp $(TOP_ABSTRACT_RESULTS)/tof_lane.lef $(TOP_ABSTRACT_RESULTS)/tof_lane_slow.lib \
-	    $(TOP_ABSTRACT_RESULTS)/tof_lane_fast.lib $(TOP_ABSTRACT_RESULTS)/tof_lane_typical.lib \
-	    $(TOP_LANE_VIEWS)/
-	echo "$(top_abstract_stage)" > $(TOP_LANE_VIEWS)/stage.txt
 
 # ----------------------------------------------------------------------------
 # Top: flow
 # ----------------------------------------------------------------------------
 
-$(TOP_PLAN): flow/desmodium_tof/floorplan.py $(wildcard $(TOP_LANE_VIEWS)/tof_lane.lef)
+$(TOP_PLAN): flow/desmodium_tof/floorplan.py $(TOP_LANE_VIEWS)/tof_lane.lef
 	mkdir -p $(dir $@)
 	LANE_LEF=$(TOP_LANE_VIEWS)/tof_lane.lef $(PYTHON) flow/desmodium_tof/floorplan.py tcl $@
 
