@@ -4,7 +4,11 @@
 # ============================================================================
 
 # Included by the project Makefile, which sets BUILD, PYTHON and FLOW_HOME.
-# Icarus runs one thread, so NUM_CORES does not apply here.
+# The defaults below hold only where this file is read first. Icarus runs one
+# thread, so NUM_CORES does not apply here.
+BUILD             ?= $(CURDIR)/build
+PYTHON            ?= python3
+FLOW_HOME         ?= /opt/orfs/flow
 
 SIM_WORK          := $(BUILD)/own_sim
 SIM_PLATFORM      ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
