@@ -230,15 +230,12 @@ test argument.
      - medium
      - ``apb_regs`` sends the whole configuration after ``presetn`` is
        released too, and the core applies it on arrival.
-     - reset_apb, which writes a non-default shift just before ``presetn``,
-       reads CTRL, AMP_MIN and IRQ_ENABLE at their reset values after it,
-       rewrites only the values that differ from reset and compares the
-       following frames. reset_min, with ``presetn`` stepped over a
-       configuration transfer. Weakness: the committed ``resets`` case
-       writes AMP_MIN after ``presetn`` (which carries CTRL to the core)
-       and its counts are too small for the shift to change a result, so
-       an RTL without the resend still passes. It fails (1,038 errors) only
-       on a default-configuration case that is not among the runs.
+     - reset_apb, which runs the ``resets`` case on the reset configuration
+       and writes a non-default shift and AMP_MIN just before ``presetn``,
+       after which software writes nothing, so only the resend clears them.
+       An RTL without the resend fails it with 12,288 result errors; the run
+       also fails when a case's configuration would hide the resend.
+       reset_min, with ``presetn`` stepped over a configuration transfer.
    * - P1
      - After a core reset every lane comes up out of step. With groups
        opened only by in-step lanes, no group forms at the first SOF and
