@@ -34,8 +34,8 @@ TOP_IR_DIR      ?= $(BUILD)/signoff/desmodium_tof/ir
 # (flow), an extraction of TOP_FINAL_ODB with the platform's rules, as the
 # flow's final report makes them (extract), or an estimate on a placed
 # database (placement). Each source keeps its own reports.
-TOP_PARASITICS ?= $(if $(wildcard $(TOP_FINAL_SPEF)),flow,extract)
-CHECKS_TOP_WORK = $(CHECKS_WORK)/top_$(TOP_PARASITICS)
+TOP_PARASITICS  ?= $(if $(wildcard $(TOP_FINAL_SPEF)),flow,extract)
+CHECKS_TOP_WORK  = $(CHECKS_WORK)/top_$(TOP_PARASITICS)
 CHECKS_LANE_WORK = $(CHECKS_WORK)/lane
 
 ifeq ($(TOP_PARASITICS),flow)

@@ -184,9 +184,8 @@ def main():
             misses.append(f"both levels: SLVT share {share:.2f}% over {args.slvt:.0f}%")
 
     supply = rails["VDD"][0][2]
-    for rail, drops in rails.items():
-        if rail == "VDD" and any(abs(drop[2] - supply) > 1e-6 for drop in drops):
-            misses.append(f"VDD: the levels were analysed at different supplies")
+    if any(abs(drop[2] - supply) > 1e-6 for drop in rails["VDD"]):
+        misses.append("VDD: the levels were analysed at different supplies")
     print()
     print(f"Static IR drop at {supply} V, worst node of each level:")
     print(f"{'rail':<5} {'partition mV':>13} {'%':>6} {'top mV':>8} {'%':>6} {'sum %':>7} {'limit %':>8}")

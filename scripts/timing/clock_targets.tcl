@@ -25,8 +25,8 @@ sta::worst_slack_cmd max
 # Sinks
 # ----------------------------------------------------------------------------
 
-# OpenSTA counts the SRAMs among the registers already. They are added
-# once more by name in case a view lacks the sequential model.
+# SRAM clock pins are also taken by their clock-to-output arcs, in case a
+# view is not counted among the registers. Each pin is kept once.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
@@ -43,8 +43,7 @@ set sinks [dict values $sinks]
 
 # Group of a sink: its partition copy, or the level's own logic
 proc sink_group {pin} {
-    global level
-    if {$level eq "tof_lane"} {
+    if {$::level eq "tof_lane"} {
         return tof_lane
     }
     set name [get_full_name $pin]

@@ -38,7 +38,12 @@ set unloaded 0
 foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+    } else {
+        set net [get_nets -quiet $name]
+    }
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} {
         incr loaded
     } else {

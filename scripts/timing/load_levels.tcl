@@ -3,10 +3,10 @@
 # Load one or both levels into one OpenSTA session
 # ============================================================================
 
-# Sourced by the flat timing and clock scripts, in sta, with one corner's
-# libraries only. With several corners in one session the latencies of the
-# two corners mix. LEVEL is tof_lane for the partition alone or
-# desmodium_tof for the top with its partitions flat.
+# Sourced by the timing scripts in sta. LEVEL is tof_lane for the partition
+# alone or desmodium_tof for the top with its partitions flat. Each session
+# loads the libraries of one corner only, because with several corners
+# loaded the clock latencies of the corners mix.
 
 proc need_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -17,6 +17,19 @@ foreach lib $::env(TOP_LIBS) {
 # Netlist
 # ----------------------------------------------------------------------------
 
+# The estimate's SPEF names internal nodes NET:INDEX without a name map, and
+# the reader takes such a node for a pin when an instance has the net's name,
+# as the clock trunk buffers and their output nets do. Those nets are
+# renamed before the netlist and the SPEF are written.
+set block [ord::get_db_block]
+if {$::env(TOP_PARASITICS) eq "placement"} {
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+        }
+    }
+}
+
 # Taps, fillers and other cells without a timing view stay out of the
 # netlist, as in the flow's own 6_final.v.
 set physical_only {}
