@@ -114,12 +114,14 @@ clock edge that follows.
      - out
      - 1
      - ``core_clk``
-     - 420 ps outside the block. Last beat of a row.
+     - 420 ps outside the block. Last beat of a row, 0 while
+       ``m_axis_tvalid`` is 0.
    * - ``m_axis_tuser``
      - out
      - 1
      - ``core_clk``
-     - 420 ps outside the block. First beat of a frame.
+     - 420 ps outside the block. First beat of a frame, 0 while
+       ``m_axis_tvalid`` is 0.
    * - ``pclk``
      - in
      - 1

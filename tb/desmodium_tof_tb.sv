@@ -829,6 +829,9 @@ module desmodium_tof_tb;
                         fail("AXI4-Stream beat changed before it was accepted");
                 end
 
+                if (!m_axis_tvalid && (m_axis_tlast || m_axis_tuser))
+                    fail("m_axis_tlast or m_axis_tuser high without m_axis_tvalid");
+
                 if (m_axis_tvalid && m_axis_tready) begin
                     beats_accepted++;
                     check_beat(m_axis_tdata, m_axis_tlast, m_axis_tuser);

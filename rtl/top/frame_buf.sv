@@ -234,10 +234,12 @@ module frame_buf
         end
     end
 
+    // The skid registers hold no reset, so the side-band bits are gated with
+    // the valid flag to keep them known after reset.
     assign m_axis_tvalid = beat_valid[0];
     assign m_axis_tdata  = {{(64 - RESULT_BITS){1'b0}}, beat[0].result};
-    assign m_axis_tlast  = beat[0].tag.last_of_row;
-    assign m_axis_tuser  = beat[0].tag.first_of_frame;
+    assign m_axis_tlast  = beat_valid[0] && beat[0].tag.last_of_row;
+    assign m_axis_tuser  = beat_valid[0] && beat[0].tag.first_of_frame;
 
     // ------------------------------------------------------------------------
     // Buffer states
