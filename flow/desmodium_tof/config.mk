@@ -48,6 +48,7 @@ export TOP_FUNC_SDC       = $(PROJECT_ROOT)/constraints/desmodium_tof_func.sdc
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
                             $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                             $(LANE_LEF)
+export ADDITIONAL_GDS     = $(LANE_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

@@ -192,6 +192,57 @@ dict for {name target} $targets {
 detailed_placement
 utl::info FLW 1014 [format "post_cts: %d delay buffers, registers of both levels at %.1f ps at SS" $added $latest]
 
+# ----------------------------------------------------------------------------
+# APB clock in shift
+# ----------------------------------------------------------------------------
+
+# In shift the APB registers take the test clock through u_pclk_mux, whose
+# test input joins the west tap's net beside them. Buffers go in ahead of
+# that input until their mean arrival in shift lies within half a buffer of
+# the core registers', so that the APB crossings hold in shift.
+set test_input ""
+foreach iterm [[$block findNet core_clk_root] getITerms] {
+    if {[$iterm isInputSignal] && [string match u_pclk_mux/* [[$iterm getInst] getName]]} {
+        set test_input $iterm
+    }
+}
+if {$test_input eq ""} {
+    utl::error FLW 1015 "post_cts: no test input of u_pclk_mux on core_clk_root"
+}
+$test_input disconnect
+$test_input connect [$block findNet tap_west]
+
+set apb_pins  [all_registers -clock pclk -clock_pins]
+set apb_names [dict create]
+foreach pin $apb_pins {
+    dict set apb_names [get_full_name $pin] 1
+}
+set core_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![dict exists $apb_names [get_full_name $pin]]} {
+        lappend core_pins $pin
+    }
+}
+
+set_case_analysis 1 [get_ports scan_mode]
+set count 0
+set step  16.0
+while 1 {
+    estimate_parasitics -placement
+    set offset [expr {[mean_clock_pin_arrival $core_pins] - [mean_clock_pin_arrival $apb_pins]}]
+    if {$offset < $step / 2 || $count == 16} {
+        break
+    }
+    insert_ahead $test_input $delay_master pclk_test_delay_$count
+    estimate_parasitics -placement
+    set step [expr {max(1.0, $offset - ([mean_clock_pin_arrival $core_pins] - [mean_clock_pin_arrival $apb_pins]))}]
+    incr count
+}
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+utl::info FLW 1016 [format "post_cts: %d buffers ahead of the APB clock's test input, APB %+.1f ps from core in shift" \
+    $count [expr {-$offset}]]
+
 source $::env(COMMON_FLOW)/post_cts.tcl
 
 # ----------------------------------------------------------------------------

@@ -35,29 +35,97 @@ foreach group [$block getGroups] {
 # all_registers follows the clock network past the muxes' held selects, so
 # core_clk also reaches the pclk flops through u_pclk_mux's test input. The
 # core chains take every scan flop that is not on pclk.
-set band 5.4
+set band 2.7
 set pclk_flops [scan_flops_of pclk rise]
 set core_flops [scan_flops_except [list $pclk_flops]]
 
-# The chains' ports are on the west edge. The order runs over bands of 5.4 um
+# The chains' ports are on the west edge. The order runs over bands of 2.7 um
 # from the north edge down, west to east and back, so that it is at the west
-# end after every second band. Each chain starts and ends there, except that
-# the last one ends in the frame buffer channel.
+# end after every second band, and every chain starts and ends there. Flops
+# below the partitions' top edge stand in the channels between macros, and
+# would end the last chain at the east end. Each channel's flops are visited
+# instead as one excursion down the channel, from the strip flop nearest to
+# its mouth.
 proc west_order {flops band_um} {
     set block [ord::get_db_block]
-    set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
-    set top  [[$block getCoreArea] yMax]
+    set dbu   [$block getDbUnitsPerMicron]
+    set band  [expr {round($band_um * $dbu)}]
+    set top   [[$block getCoreArea] yMax]
+    set floor 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "tof_lane"} {
+            set floor [expr {max($floor, [[$inst getBBox] yMax])}]
+        }
+    }
+
     set keyed {}
+    set low   {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
-        set row [expr {($top - $y) / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        if {$y < $floor} {
+            lappend low [list $x $y $inst]
+            continue
+        }
+        lappend keyed [list [expr {($top - $y) / $band}] $x $inst]
     }
+
+    # A last band that would run west to east joins the band above it
+    set last_row [tcl::mathfunc::max {*}[lmap item $keyed {lindex $item 0}]]
+    set keyed [lmap item $keyed {
+        lassign $item row x inst
+        if {$row == $last_row && $row % 2 == 0 && $row > 0} {
+            set row [expr {$row - 1}]
+        }
+        list $row [expr {$row % 2 ? -$x : $x}] $inst
+    }]
     set order {}
     set rows {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend order [lindex $item 2]
         lappend rows [lindex $item 0]
+    }
+
+    # Channels: low flops split where x jumps by more than 20 um
+    set channels {}
+    set channel  {}
+    set last_x   ""
+    foreach item [lsort -integer -index 0 $low] {
+        if {$last_x ne "" && [lindex $item 0] - $last_x > 20 * $dbu} {
+            lappend channels $channel
+            set channel {}
+        }
+        lappend channel $item
+        set last_x [lindex $item 0]
+    }
+    if {[llength $channel]} {
+        lappend channels $channel
+    }
+
+    foreach channel $channels {
+        set sum 0
+        foreach item $channel {
+            incr sum [lindex $item 0]
+        }
+        set mouth_x [expr {$sum / [llength $channel]}]
+        set nearest 0
+        set distance ""
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            lassign [[lindex $order $index] getLocation] x y
+            set length [expr {abs($x - $mouth_x) + abs($y - $floor)}]
+            if {$distance eq "" || $length < $distance} {
+                set nearest  $index
+                set distance $length
+            }
+        }
+        set visit {}
+        foreach item [lsort -integer -decreasing -index 1 $channel] {
+            lappend visit [lindex $item 2]
+        }
+        set row   [lindex $rows $nearest]
+        set order [linsert $order [expr {$nearest + 1}] {*}$visit]
+        set rows  [linsert $rows [expr {$nearest + 1}] {*}[lrepeat [llength $visit] $row]]
+        utl::info FLW 955 [format "post_global_place: %d channel flops at x %.1f um visited from the strip" \
+            [llength $visit] [expr {double($mouth_x) / $dbu}]]
     }
     return [list $order $rows]
 }
@@ -149,3 +217,15 @@ utl::info FLW 952 "post_global_place: $best_pclk pclk and [expr {$chain_count - 
 buffer_unbuffered_inputs [lindex $::env(HOLD_BUF_CELL) 0] {core_clk pclk scan_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Test mode net
+# ----------------------------------------------------------------------------
+
+# Repair leaves nets under case analysis alone, and scan_mode crosses the
+# strip from the west edge to both clock muxes and every partition, with
+# 1.5 ns of slew at SS unbuffered. Its case analysis is lifted for one
+# repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]

@@ -4,6 +4,14 @@
 # ============================================================================
 
 source $::env(COMMON_FLOW)/pre_cts.tcl
+source $::env(COMMON_FLOW)/port_buffers.tcl
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+
+# A chain whose last flop lies near its pin gets no repair buffer on the way
+buffer_unbuffered_outputs BUFx2_ASAP7_75t_R
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -44,7 +52,7 @@ if {[llength $::partition_clock_pins] != 4} {
 # at the west end, the deskew and lane interface, the CORDICs and unwrap in
 # the centre, and the frame buffer logic at the east end. Each cluster gets
 # a tap of its own, and the tree builder builds a tree below each tap only.
-set ::tap_bounds {west 0 170 lanes 170 320 centre 320 600 east 600 100000}
+set ::tap_bounds {west 0 170 lanes 170 320 centre 320 700 east 700 100000}
 
 set members [dict create]
 foreach iterm [$root getITerms] {
@@ -64,8 +72,9 @@ foreach iterm [$root getITerms] {
 # ----------------------------------------------------------------------------
 
 # The trunk runs from the clock mux to each tap with a BUFx24 at most every
-# 120 um, about the wire length at which an M5 segment's delay equals a
-# buffer's.
+# 120 um. The wire then takes about half of each stage's delay, so that the
+# longest branch comes out about 40 ps late at FF when all are balanced at
+# SS; at 60 um the extra stages took the registers past 600 ps at SS.
 set mux_x ""
 foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -104,7 +113,7 @@ foreach {name low high} $::tap_bounds {
         set x [expr {round($mux_x + $fraction * ($tap_x - $mux_x))}]
         set y [expr {round($mux_y + $fraction * ($tap_y - $mux_y))}]
         set buffer [odb::dbInst_create $block $trunk_master trunk_${name}_$stage]
-        set output [odb::dbNet_create $block [expr {$stage == $stages ? "tap_$name" : "trunk_${name}_$stage"}]]
+        set output [odb::dbNet_create $block [expr {$stage == $stages ? "tap_$name" : "trunk_${name}_net_$stage"}]]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $output

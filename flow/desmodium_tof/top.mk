@@ -78,6 +78,24 @@ top-abstract:
 top-m7-check: top-abstract
 	$(PYTHON) scripts/check_m7_tracks.py $(TOP_ABSTRACT_LEF)
 
+SIGNOFF_TARGETS += top-m7-check
+
+# ----------------------------------------------------------------------------
+# Top: views
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS := $(BUILD)/views/desmodium_tof
+
+.PHONY: top-views
+top-views: top-final top-abstract
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/
+	cp $(TOP_ABSTRACT_LEF) $(TOP_VIEWS)/
+	cp constraints/desmodium_tof_func.sdc constraints/desmodium_tof_shift.sdc $(TOP_VIEWS)/
+
+VIEW_TARGETS += top-views
+
 # Picture of the placed top, from the DEF that report_place.tcl writes
 TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
