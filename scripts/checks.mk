@@ -30,11 +30,13 @@ TOP_FINAL_SPEF  ?= $(TOP_FINAL_DIR)/6_final.spef
 TOP_FINAL_ODB   ?= $(TOP_FINAL_DIR)/6_final.odb
 TOP_IR_DIR      ?= $(BUILD)/signoff/desmodium_tof/ir
 
-# The top's netlist and parasitics: the flow's own 6_final.v and 6_final.spef
-# (flow), an extraction of TOP_FINAL_ODB with the platform's rules, as the
-# flow's final report makes them (extract), or an estimate on a placed
-# database (placement). Each source keeps its own reports.
-TOP_PARASITICS  ?= $(if $(wildcard $(TOP_FINAL_SPEF)),flow,extract)
+# The top's netlist and parasitics: an extraction of TOP_FINAL_ODB with the
+# platform's rules, as the flow's final report makes them (extract), the
+# flow's own 6_final.v and 6_final.spef (flow), or an estimate on a placed
+# database (placement). Each source keeps its own reports. The extraction is
+# the default, because it renames the clock trunk nets that share their
+# buffers' names, which the flow's SPEF leaves partly unread.
+TOP_PARASITICS  ?= extract
 CHECKS_TOP_WORK  = $(CHECKS_WORK)/top_$(TOP_PARASITICS)
 CHECKS_LANE_WORK = $(CHECKS_WORK)/lane
 
@@ -84,10 +86,12 @@ $(CHECKS_WORK)/libs/desmodium_tof-%.txt: $(CHECKS_LANE_CONFIG) $(CHECKS_TOP_CONF
 # ----------------------------------------------------------------------------
 
 $(CHECKS_TOP_WORK)/desmodium_tof.spef: $(TOP_FINAL_ODB) $(CHECKS_WORK)/libs/desmodium_tof-SS.txt \
-                                       $(CHECKS_TIMING)/top_parasitics.tcl
+                                       $(CHECKS_TIMING)/top_parasitics.tcl \
+                                       $(CURDIR)/constraints/desmodium_tof_func.sdc
 	mkdir -p $(@D)
 	TOP_ODB=$(TOP_FINAL_ODB) TOP_LIBS="$$(cat $(CHECKS_WORK)/libs/desmodium_tof-SS.txt)" \
-	TOP_PARASITICS=$(TOP_PARASITICS) PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	TOP_PARASITICS=$(TOP_PARASITICS) TOP_SDC=$(CURDIR)/constraints/desmodium_tof_func.sdc \
+	PLATFORM_DIR=$(CHECKS_PLATFORM) \
 	RCX_RULES=$(CHECKS_PLATFORM)/rcx_patterns.rules \
 	TOP_NETLIST_OUT=$(@D)/desmodium_tof.v TOP_SPEF_OUT=$@.tmp \
 	    openroad -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS_TIMING)/top_parasitics.tcl \

@@ -143,11 +143,6 @@ def main():
             top_level, top_core, top_cells = read_figures(args.top_figures)
             levels.append(summarize(top_level, top_core, top_cells))
             copies = top_cells.get(("macro", levels[0]["level"]), (0, 0.0))[0]
-        rails = {}
-        for rail in ("VDD", "VSS"):
-            rails[rail] = [read_ir(args.lane_ir, rail)]
-            if args.top_ir:
-                rails[rail].append(read_ir(args.top_ir, rail))
     except ReportError as error:
         print(f"ERROR {error}")
         return 2
@@ -182,6 +177,20 @@ def main():
         print(f"{'both levels':<14} {logic:>7} {slvt:>6} {share:>7.2f}   ({copies} partitions)")
         if share > args.slvt:
             misses.append(f"both levels: SLVT share {share:.2f}% over {args.slvt:.0f}%")
+
+    # The cell figures stand even when an IR report is missing
+    try:
+        rails = {}
+        for rail in ("VDD", "VSS"):
+            rails[rail] = [read_ir(args.lane_ir, rail)]
+            if args.top_ir:
+                rails[rail].append(read_ir(args.top_ir, rail))
+    except ReportError as error:
+        print()
+        for miss in misses:
+            print(f"MISS {miss}")
+        print(f"ERROR {error}")
+        return 2
 
     supply = rails["VDD"][0][2]
     if any(abs(drop[2] - supply) > 1e-6 for drop in rails["VDD"]):

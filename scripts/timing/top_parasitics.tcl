@@ -17,16 +17,14 @@ foreach lib $::env(TOP_LIBS) {
 # Netlist
 # ----------------------------------------------------------------------------
 
-# The estimate's SPEF names internal nodes NET:INDEX without a name map, and
-# the reader takes such a node for a pin when an instance has the net's name,
-# as the clock trunk buffers and their output nets do. Those nets are
-# renamed before the netlist and the SPEF are written.
+# The SPEF reader takes an internal node NET:INDEX for a pin when an
+# instance has the net's name, as the clock trunk buffers and their output
+# nets do, and leaves such nets partly annotated. Those nets are renamed
+# before the netlist and the SPEF are written.
 set block [ord::get_db_block]
-if {$::env(TOP_PARASITICS) eq "placement"} {
-    foreach net [$block getNets] {
-        if {[$block findInst [$net getName]] ne "NULL"} {
-            $net rename "[$net getName]_net"
-        }
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
     }
 }
 
@@ -46,6 +44,9 @@ write_verilog -remove_cells $physical_only $::env(TOP_NETLIST_OUT)
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# Layer and via resistances as the flow's final report sets them
+source $::env(PLATFORM_DIR)/setRC.tcl
+
 switch $::env(TOP_PARASITICS) {
     extract {
         define_process_corner -ext_model_index 0 X
@@ -53,7 +54,10 @@ switch $::env(TOP_PARASITICS) {
         write_spef $::env(TOP_SPEF_OUT)
     }
     placement {
-        source $::env(PLATFORM_DIR)/setRC.tcl
+        # Clock nets are estimated on M5, as the flow's tree is, and the SDC
+        # tells them apart
+        set_wire_rc -clock -layer M5
+        read_sdc $::env(TOP_SDC)
         estimate_parasitics -placement -spef_file $::env(TOP_SPEF_OUT)
     }
     default {
