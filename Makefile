@@ -182,6 +182,10 @@ CI_TARGETS     += ci-lane-function ci-flow
 -include flow/desmodium_tof/top.mk
 -include formal/model.mk
 
+# Checks of the project's own, for what the sign-off command does not judge
+include scripts/sim.mk
+include scripts/checks.mk
+
 # ----------------------------------------------------------------------------
 # Reference model
 # ----------------------------------------------------------------------------
