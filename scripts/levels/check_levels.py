@@ -124,7 +124,7 @@ def read_ir(folder, rail):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--lane-figures", required=True)
     parser.add_argument("--lane-ir", required=True, help="sign-off ir folder of the partition")
     parser.add_argument("--top-figures")

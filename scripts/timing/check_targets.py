@@ -236,7 +236,7 @@ def check_gray(args):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
     flat = commands.add_parser("flat", help="setup and hold of the flat sessions")
