@@ -121,6 +121,10 @@ def check_flat(args):
 
 def check_clocks(args):
     misses = []
+    print("Arrival: late clock arrival at the clock pin of every register and SRAM, from the")
+    print("clock's source edge. Skew: latest minus earliest arrival over one clock's sinks.")
+    print("Pin: latest arrival at the cells that a partition's clock pin drives.")
+    print()
     for path in args.reports:
         records = read_report(path, {"session", "group", "boundary", "end"})
         level, mode, corner = records[0][1]
@@ -201,6 +205,10 @@ def check_clocks(args):
 
 def check_gray(args):
     misses = []
+    print("Data: launch flop clock pin to the first synchronizer flop's D, clock latency")
+    print("excluded. Spread: latest minus earliest of launch clock arrival plus data over")
+    print("the bits of one bus.")
+    print()
     print(f"{'corner':<6} {'bus':<6} {'bits':>4} {'max data ps':>12} {'spread ps':>10} "
           f"{'capture skew ps':>16}")
     for path in args.reports:
