@@ -182,9 +182,21 @@ CI_TARGETS     += ci-lane-function ci-flow
 -include flow/desmodium_tof/top.mk
 -include formal/model.mk
 
-# Checks of the project's own, for what the sign-off command does not judge
+# Checks of the project's own, for what the sign-off command does not judge,
+# on the routed databases of both levels, each beside the target that shows
+# it failing on a bad input
 include scripts/sim.mk
 include scripts/checks.mk
+
+OWN_CHECKS   := scan-shift-lane scan-shift-top four-state flat-timing clock-targets gray-targets \
+                level-figures
+OWN_NEGATIVE := scan-shift-negative four-state-negative checks-negative
+
+.PHONY: own-checks own-negative
+own-checks: $(OWN_CHECKS)
+own-negative: $(OWN_NEGATIVE)
+
+SIGNOFF_TARGETS += own-checks own-negative
 
 # ----------------------------------------------------------------------------
 # Reference model

@@ -5,69 +5,11 @@
 
 source $::env(COMMON_FLOW)/clock_tree.tcl
 source $::env(COMMON_FLOW)/report_stage.tcl
+source $::env(TOP_FLOW)/clock_balance.tcl
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set_propagated_clock [all_clocks]
-
-# Clock arrival at the partition's registers beyond its core_clk pin: the
-# mean of the slow view's earliest and latest clock tree paths
-proc view_insertion {liberty} {
-    set stream [open $liberty]
-    set text   [read $stream]
-    close $stream
-    if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text found body]} {
-        utl::error FLW 1011 "post_cts: no core_clk pin in $liberty"
-    }
-    set values {}
-    foreach pattern {
-        {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-        {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-    } {
-        if {![regexp $pattern $body found value]} {
-            utl::error FLW 1012 "post_cts: no clock tree path of core_clk in $liberty"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-# A buffer of the given master between a pin and the net that drove it
-proc insert_ahead {iterm master name} {
-    set block  [ord::get_db_block]
-    set net    [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
-proc tap_pins {name} {
-    set pins {}
-    foreach inst [clock_tree_cells [[ord::get_db_block] findNet tap_$name]] {
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} {
-            continue
-        }
-        foreach iterm [$output getITerms] {
-            if {[$iterm isClocked]} {
-                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    foreach iterm [[[ord::get_db_block] findNet tap_$name] getITerms] {
-        if {[$iterm isClocked]} {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $pins
-}
 
 # ----------------------------------------------------------------------------
 # Partition clock pins
@@ -138,59 +80,9 @@ estimate_parasitics -placement
 # Every tap's registers and every partition's registers are brought to the
 # latest of them at SS, by BUFx12f delay buffers ahead of the tap or of the
 # partition pin's buffer, to within half a buffer's delay.
-set targets [dict create]
-foreach {name low high} $::tap_bounds {
-    dict set targets tap_$name [list [tap_pins $name] [lindex [[$block findNet tap_$name] getITerms] 0] 0.0]
-}
-foreach entry $partition_buffers {
-    lassign $entry buffer iterm
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    dict set targets [$buffer getName] [list [list $pin] [$buffer findITerm A] $insertion]
-}
-
-# The tap buffer's input is the pin that delay goes ahead of
-dict for {name target} $targets {
-    if {[string match tap_* $name]} {
-        foreach iterm [[$block findNet $name] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set tap_input [[$iterm getInst] findITerm A]
-            }
-        }
-        dict set targets $name [lreplace $target 1 1 $tap_input]
-    }
-}
-
-proc target_arrival {target} {
-    lassign $target pins input offset
-    return [expr {[mean_clock_pin_arrival $pins] + $offset}]
-}
-
-set latest 0.0
-dict for {name target} $targets {
-    set latest [expr {max($latest, [target_arrival $target])}]
-}
-set added 0
-dict for {name target} $targets {
-    set input [lindex $target 1]
-    set count 0
-    set step  16.0
-    while 1 {
-        set arrival [target_arrival $target]
-        if {$latest - $arrival < $step / 2 || $count == 16} {
-            break
-        }
-        set before $arrival
-        insert_ahead $input $delay_master ${name}_delay_$count
-        estimate_parasitics -placement
-        set step [expr {max(1.0, [target_arrival $target] - $before)}]
-        incr count
-        incr added
-    }
-    utl::info FLW 1013 [format "post_cts: %-20s %2d delay buffers, %+.1f ps from the latest" $name $count \
-        [expr {[target_arrival $target] - $latest}]]
-}
+set latest [balance_clock_targets [clock_targets $insertion] $delay_master delay -placement]
 detailed_placement
-utl::info FLW 1014 [format "post_cts: %d delay buffers, registers of both levels at %.1f ps at SS" $added $latest]
+utl::info FLW 1014 [format "post_cts: registers of both levels at %.1f ps at SS" $latest]
 
 # ----------------------------------------------------------------------------
 # APB clock in shift
@@ -200,17 +92,53 @@ utl::info FLW 1014 [format "post_cts: %d delay buffers, registers of both levels
 # test input joins the west tap's net beside them. Buffers go in ahead of
 # that input until their mean arrival in shift lies within half a buffer of
 # the core registers', so that the APB crossings hold in shift.
+# The tree builder's long-wire repair may have buffered the root net on its
+# way to the mux, so the input is found through buffers, and buffers that
+# are left driving nothing are removed.
+proc driven_from {net root} {
+    while {$net ne "NULL"} {
+        if {$net eq $root} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set root       [$block findNet core_clk_root]
 set test_input ""
-foreach iterm [[$block findNet core_clk_root] getITerms] {
-    if {[$iterm isInputSignal] && [string match u_pclk_mux/* [[$iterm getInst] getName]]} {
-        set test_input $iterm
+foreach inst [$block getInsts] {
+    if {![string match u_pclk_mux/* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [driven_from [$iterm getNet] $root]} {
+            set test_input $iterm
+        }
     }
 }
 if {$test_input eq ""} {
-    utl::error FLW 1015 "post_cts: no test input of u_pclk_mux on core_clk_root"
+    utl::error FLW 1015 "post_cts: no test input of u_pclk_mux driven from core_clk_root"
 }
+set old_net [$test_input getNet]
 $test_input disconnect
 $test_input connect [$block findNet tap_west]
+while {$old_net ne $root && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $upstream
+}
 
 set apb_pins  [all_registers -clock pclk -clock_pins]
 set apb_names [dict create]

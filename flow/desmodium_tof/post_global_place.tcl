@@ -217,15 +217,3 @@ utl::info FLW 952 "post_global_place: $best_pclk pclk and [expr {$chain_count - 
 buffer_unbuffered_inputs [lindex $::env(HOLD_BUF_CELL) 0] {core_clk pclk scan_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Test mode net
-# ----------------------------------------------------------------------------
-
-# Repair leaves nets under case analysis alone, and scan_mode crosses the
-# strip from the west edge to both clock muxes and every partition, with
-# 1.5 ns of slew at SS unbuffered. Its case analysis is lifted for one
-# repair.
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]

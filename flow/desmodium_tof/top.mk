@@ -71,7 +71,7 @@ TOP_ABSTRACT_SOURCE ?= 6_final
 TOP_ABSTRACT_LEF    := $(TOP_WORK)/desmodium_tof.lef
 
 .PHONY: top-abstract top-m7-check
-top-abstract:
+top-abstract: top-final
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/desmodium_tof/write_abstract.tcl \
 	    TOP_ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) TOP_ABSTRACT_LEF=$(TOP_ABSTRACT_LEF))
 

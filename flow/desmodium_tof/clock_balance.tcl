@@ -1,0 +1,154 @@
+# ============================================================================
+# clock_balance.tcl
+# Delay balance of the top's core_clk taps and partitions
+# ============================================================================
+
+source $::env(COMMON_FLOW)/clock_tree.tcl
+
+# Clock arrival at the partition's registers beyond its core_clk pin: the
+# mean of the slow view's earliest and latest clock tree paths
+proc view_insertion {liberty} {
+    set stream [open $liberty]
+    set text   [read $stream]
+    close $stream
+    if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text found body]} {
+        utl::error FLW 1011 "clock_balance: no core_clk pin in $liberty"
+    }
+    set values {}
+    foreach pattern {
+        {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+        {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    } {
+        if {![regexp $pattern $body found value]} {
+            utl::error FLW 1012 "clock_balance: no clock tree path of core_clk in $liberty"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# A buffer of the given master between a pin and the net that drove it
+proc insert_ahead {iterm master name} {
+    set block  [ord::get_db_block]
+    set net    [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc tap_pins {name} {
+    set pins {}
+    foreach inst [clock_tree_cells [[ord::get_db_block] findNet tap_$name]] {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm isClocked]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    foreach iterm [[[ord::get_db_block] findNet tap_$name] getITerms] {
+        if {[$iterm isClocked]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# Targets to balance: each tap's register clock pins and each partition
+# pin, with the pin ahead of which delay goes and the arrival added beyond
+# the pins. Taps are the nets tap_*, partitions the buffers partition_clkbuf_*.
+proc clock_targets {insertion} {
+    set block   [ord::get_db_block]
+    set targets [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![regexp {^tap_[a-z]+$} $name]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set input [[$iterm getInst] findITerm A]
+            }
+        }
+        dict set targets $name [list [tap_pins [string range $name 4 end]] $input 0.0]
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp {^partition_clkbuf_[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        dict set targets [$inst getName] [list $pins [$inst findITerm A] $insertion]
+    }
+    if {[dict size $targets] != 8} {
+        utl::error FLW 1017 "clock_balance: [dict size $targets] targets, not 4 taps and 4 partitions"
+    }
+    return $targets
+}
+
+proc target_arrival {target} {
+    lassign $target pins input offset
+    return [expr {[mean_clock_pin_arrival $pins] + $offset}]
+}
+
+# Delay buffers ahead of every target but the latest, until each lies
+# within half a buffer's delay of it. Returns the latest arrival.
+proc balance_clock_targets {targets master suffix parasitics} {
+    estimate_parasitics $parasitics
+    set latest 0.0
+    dict for {name target} $targets {
+        set latest [expr {max($latest, [target_arrival $target])}]
+    }
+    dict for {name target} $targets {
+        set input [lindex $target 1]
+        set count 0
+        set step  16.0
+        while 1 {
+            set arrival [target_arrival $target]
+            if {$latest - $arrival < $step / 2 || $count == 16} {
+                break
+            }
+            insert_ahead $input $master ${name}_${suffix}_$count
+            estimate_parasitics $parasitics
+            set step [expr {max(1.0, [target_arrival $target] - $arrival)}]
+            incr count
+        }
+        utl::info FLW 1013 [format "clock_balance: %-20s %2d %s buffers, %+.1f ps from the latest" $name $count \
+            $suffix [expr {[target_arrival $target] - $latest}]]
+    }
+    return $latest
+}
+
+# Delay buffers by the deficit of each target on the global routes, each
+# worth the given step. Returns the latest arrival.
+proc trim_clock_targets {targets master suffix step} {
+    set latest 0.0
+    set arrivals [dict create]
+    dict for {name target} $targets {
+        dict set arrivals $name [target_arrival $target]
+        set latest [expr {max($latest, [dict get $arrivals $name])}]
+    }
+    dict for {name target} $targets {
+        set count [expr {int(round(($latest - [dict get $arrivals $name]) / $step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_ahead [lindex $target 1] $master ${name}_${suffix}_$index
+        }
+        utl::info FLW 1018 [format "clock_balance: %-20s %+.1f ps from the latest, %d %s buffers" $name \
+            [expr {[dict get $arrivals $name] - $latest}] $count $suffix]
+    }
+    return $latest
+}
