@@ -89,9 +89,12 @@ utl::info FLW 1014 [format "post_cts: registers of both levels at %.1f ps at SS"
 # ----------------------------------------------------------------------------
 
 # In shift the APB registers take the test clock through u_pclk_mux, whose
-# test input joins the west tap's net beside them. Buffers go in ahead of
-# that input until their mean arrival in shift lies within half a buffer of
-# the core registers', so that the APB crossings hold in shift.
+# test input joins the west branch of the trunk beside them: the net on the
+# way from the mux to the west tap, delay buffers included, that brings
+# their mean arrival in shift nearest to the core registers'. Buffers then
+# go in ahead of that input while they are still early by more than half a
+# buffer, so that the APB crossings hold in shift. On the west tap's own net
+# they came out 131 ps late.
 # The tree builder's long-wire repair may have buffered the root net on its
 # way to the mux, so the input is found through buffers, and buffers that
 # are left driving nothing are removed.
@@ -131,13 +134,29 @@ if {$test_input eq ""} {
 }
 set old_net [$test_input getNet]
 $test_input disconnect
-$test_input connect [$block findNet tap_west]
 while {$old_net ne $root && [llength [$old_net getITerms]] == 1} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     set upstream [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old_net
     set old_net $upstream
+}
+
+# Candidate nets: from the west tap back to the root through buffers
+set candidates {}
+set net [$block findNet tap_west]
+while {$net ne "NULL"} {
+    lappend candidates $net
+    if {$net eq $root} {
+        break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set net [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
 }
 
 set apb_pins  [all_registers -clock pclk -clock_pins]
@@ -152,24 +171,38 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     }
 }
 
+proc shift_offset {core_pins apb_pins} {
+    estimate_parasitics -placement
+    return [expr {[mean_clock_pin_arrival $core_pins] - [mean_clock_pin_arrival $apb_pins]}]
+}
+
 set_case_analysis 1 [get_ports scan_mode]
-set count 0
-set step  16.0
-while 1 {
-    estimate_parasitics -placement
-    set offset [expr {[mean_clock_pin_arrival $core_pins] - [mean_clock_pin_arrival $apb_pins]}]
-    if {$offset < $step / 2 || $count == 16} {
-        break
+set chosen ""
+foreach net $candidates {
+    $test_input connect $net
+    set offset [shift_offset $core_pins $apb_pins]
+    if {$chosen eq "" || abs($offset) < abs($best)} {
+        set chosen $net
+        set best   $offset
     }
+    $test_input disconnect
+}
+$test_input connect $chosen
+
+set count  0
+set step   16.0
+set offset $best
+while {$offset >= $step / 2 && $count < 16} {
     insert_ahead $test_input $delay_master pclk_test_delay_$count
-    estimate_parasitics -placement
-    set step [expr {max(1.0, $offset - ([mean_clock_pin_arrival $core_pins] - [mean_clock_pin_arrival $apb_pins]))}]
+    set before $offset
+    set offset [shift_offset $core_pins $apb_pins]
+    set step   [expr {max(1.0, $before - $offset)}]
     incr count
 }
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
-utl::info FLW 1016 [format "post_cts: %d buffers ahead of the APB clock's test input, APB %+.1f ps from core in shift" \
-    $count [expr {-$offset}]]
+utl::info FLW 1016 [format "post_cts: APB clock's test input on %s and %d buffers, APB %+.1f ps from core in shift" \
+    [$chosen getName] $count [expr {-$offset}]]
 
 source $::env(COMMON_FLOW)/post_cts.tcl
 
