@@ -61,7 +61,9 @@ set_false_path -hold -from $async_resets
 # ----------------------------------------------------------------------------
 
 # The tester drives every data input and strobes every output on scan_clk,
-# with 40% of the period on each side.
+# with 40% of the period on each side. It changes its inputs no earlier than
+# 1 ns (10% of the period) after the scan_clk edge, as scan testers apply
+# inputs at a set time into the cycle.
 source /opt/signoff/sdc.tcl
 
 set tester_inputs [get_ports {scan_in* lane*_data* m_axis_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -69,6 +71,6 @@ set tester_outputs [all_outputs]
 
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$scan_outside -max 4000 $tester_inputs
-set_input_delay  {*}$scan_outside -min 0    $tester_inputs
+set_input_delay  {*}$scan_outside -min 1000 $tester_inputs
 set_output_delay {*}$scan_outside -max 4000 $tester_outputs
 set_output_delay {*}$scan_outside -min 0    $tester_outputs

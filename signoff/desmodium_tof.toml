@@ -42,11 +42,12 @@ input_ns  = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 # In shift mode the tester drives and strobes every data port on scan_clk,
-# with 40% of the period outside the block
+# with 40% of the period outside the block, and changes its inputs no
+# earlier than 10% of the period after the edge
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------------
@@ -126,11 +127,14 @@ reason = "the flow swaps every flop without an asynchronous reset for a scan flo
 # ----------------------------------------------------------------------------
 
 # tof_lane is hardened on its own and stands here four times
+# Gate-level runs take the partition's routed netlist, so that the top's
+# runs start both levels' registers from all ones and random values
 [[macro]]
-name = "tof_lane"
-lef  = "$lane_views/tof_lane.lef"
-gds  = "$lane_views/6_final.gds"
-lib  = { slow = "$lane_views/tof_lane_slow.lib", typical = "$lane_views/tof_lane_typical.lib", fast = "$lane_views/tof_lane_fast.lib" }
+name  = "tof_lane"
+model = ["$lane_views/6_final.v"]
+lef   = "$lane_views/tof_lane.lef"
+gds   = "$lane_views/6_final.gds"
+lib   = { slow = "$lane_views/tof_lane_slow.lib", typical = "$lane_views/tof_lane_typical.lib", fast = "$lane_views/tof_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Power feed

@@ -56,8 +56,8 @@ proc buffer_unbuffered_inputs {master_name skip} {
 }
 
 # Outputs whose net a cell drives directly (scan_out after stitching) get a
-# buffer at the pin, so that no port meets logic.
-proc buffer_unbuffered_outputs {master_name} {
+# buffer at the pin, so that no port meets logic. A pattern limits the ports.
+proc buffer_unbuffered_outputs {master_name {pattern *}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set core   [$block getCoreArea]
@@ -65,7 +65,8 @@ proc buffer_unbuffered_outputs {master_name} {
 
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} {
+        if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}
+            || ![string match $pattern [$bterm getName]]} {
             continue
         }
         set driver ""

@@ -109,7 +109,9 @@ export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW)/report_place.tcl
-export HOLD_SLACK_MARGIN             = 10
+# Hold is repaired with 25 ps to spare: the first routed tops lost up to
+# 17 ps of hold between the global routes and the extracted layout.
+export HOLD_SLACK_MARGIN             = 25
 export SETUP_SLACK_MARGIN            = 0
 export TNS_END_PERCENT               = 100
 

@@ -10,8 +10,10 @@ source $::env(COMMON_FLOW)/port_buffers.tcl
 # Scan outputs
 # ----------------------------------------------------------------------------
 
-# A chain whose last flop lies near its pin gets no repair buffer on the way
-buffer_unbuffered_outputs BUFx2_ASAP7_75t_R
+# A chain whose last flop lies near its pin gets no repair buffer on the
+# way. Only the scan outputs are taken: the constant AXI data bits share one
+# tie net, which a buffer per port turned into loops.
+buffer_unbuffered_outputs BUFx2_ASAP7_75t_R {scan_out*}
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]

@@ -103,10 +103,16 @@ TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
                  $(TOP_LANE_VIEWS)/tof_lane.lef
 
-.PHONY: top-image
+.PHONY: top-image top-image-routed
 top-image:
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$(TOP_WORK)/3_place.def \
 	    -rd lefs="$(TOP_IMAGE_LEFS)" -rd out=$(TOP_WORK)/placed.png \
+	    -r flow/desmodium_tof/layout_image.py
+
+# The routed top with its M4 to M6 wiring (M7 carries the grid)
+top-image-routed:
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$(TOP_RESULTS)/6_final.def \
+	    -rd lefs="$(TOP_IMAGE_LEFS)" -rd out=$(TOP_WORK)/routed.png -rd wires="M4 M5 M6" \
 	    -r flow/desmodium_tof/layout_image.py
 
 # ----------------------------------------------------------------------------
