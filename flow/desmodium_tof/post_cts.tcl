@@ -89,11 +89,11 @@ utl::info FLW 1014 [format "post_cts: registers of both levels at %.1f ps at SS"
 # ----------------------------------------------------------------------------
 
 # In shift the APB registers take the test clock through u_pclk_mux, whose
-# test input joins the west branch of the trunk beside them: the net on the
-# way from the mux to the west tap, delay buffers included, that brings
-# their mean arrival in shift nearest to 16 ps ahead of the core registers'
-# at SS. Buffers then go in ahead of that input while they are earlier than
-# that by more than half a buffer. The lead covers the west branch's long
+# test input joins the west branch of the trunk beside them: the latest net
+# on the way from the mux to the west tap, delay buffers included, that
+# brings their mean arrival in shift at least 16 ps ahead of the core
+# registers' at SS, less half a buffer. Buffers then go in ahead of that
+# input while they are earlier than that by more than half a buffer. The lead covers the west branch's long
 # wires, which make the APB registers later at FF: balanced at SS, the
 # crossings into pclk missed hold in shift by up to 21 ps, and on the west
 # tap's own net the APB registers came out 131 ps late.
@@ -180,20 +180,29 @@ proc shift_offset {core_pins apb_pins} {
 
 set_case_analysis 1 [get_ports scan_mode]
 set lead   16.0
+set step   16.0
 set chosen ""
+set early  ""
 foreach net $candidates {
     $test_input connect $net
     set offset [shift_offset $core_pins $apb_pins]
-    if {$chosen eq "" || abs($offset - $lead) < abs($best - $lead)} {
+    if {$offset >= $lead - $step / 2 && ($chosen eq "" || $offset < $best)} {
         set chosen $net
         set best   $offset
     }
+    if {$early eq "" || $offset > $early_offset} {
+        set early        $net
+        set early_offset $offset
+    }
     $test_input disconnect
+}
+if {$chosen eq ""} {
+    set chosen $early
+    set best   $early_offset
 }
 $test_input connect $chosen
 
 set count  0
-set step   16.0
 set offset $best
 while {$offset - $lead >= $step / 2 && $count < 16} {
     insert_ahead $test_input $delay_master pclk_test_delay_$count
