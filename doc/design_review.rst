@@ -68,8 +68,13 @@ test argument.
      - One test clock mux at the root of the top's core tree, ahead of the
        trunk. The partition's test clock arrives on ``core_clk``, and its rx
        mux and the top's pclk mux take the core tree.
-     - Flat timing in shift at SS and FF, and the scan shift simulation
-       through every chain. Not yet run at the top.
+     - Flat timing in shift at SS and FF of the routed top (run 15) with
+       both levels' netlists: hold inside each partition equals the
+       partition alone, and the remaining shift misses are the APB
+       handshake toggles (-24.7 ps at FF) and one scan input into lane 3
+       (-191.1 ps setup at SS), both listed as open. The scan shift
+       simulation passes through all 20 chains of the routed top
+       (18,263 flops) and fails on a broken or reordered chain.
    * - R3
      - A pixel that ends a 100 MHz subframe and starts the next 80 MHz one
        hits the address-only tag and adds 80 MHz counts into the 100 MHz
@@ -126,8 +131,10 @@ test argument.
      - Each bank clears both SRAMs after a core reset before lane data are
        taken, and data before the first SOF after that are dropped.
      - reset_core, with the bank clear after a core reset in mid-traffic
-       and in mid-pass. The partition's gate-level runs from all ones and
-       three random starts.
+       and in mid-pass. The sign-off gate-level runs of both levels'
+       synthesized and final netlists from all ones and three random
+       starts pass (partition run 12, top run 15 with the partition's
+       routed netlist inside).
    * - R8
      - M7 stripes obstructed in the top's abstract, with the stock
        abstract's obstructions, left none of the reserved tracks open to
@@ -135,7 +142,8 @@ test argument.
      - high
      - The stripes are routing blockages in the top's own flow only, and
        the abstract obstructs M7 only under the top's own shapes.
-     - Free M7 track count in the top's LEF. Not yet run at the top.
+     - Free M7 track count in the routed top's LEF (run 15): 4,165 of
+       the 12,485 tracks free, against 4,162 needed.
    * - R9
      - Lane data may change at the rx_clk edge at the pin while the capture
        flops see the clock up to 350 ps later, so hold misses by about
@@ -143,10 +151,10 @@ test argument.
      - medium
      - Lane data are captured on the falling edge, and the PHY view states
        a 45 to 55% duty cycle.
-     - Partition timing in func at SS and FF in the partition's first full
-       sign-off run, with the falling-edge capture and the placed lane input
-       paths. At the top's placement the lane inputs stand at +10 ps of
-       setup at SS and -22 ps of hold at FF, before hold repair.
+     - Partition timing in func at SS and FF in the routed partition
+       (run 12), with the falling-edge capture. Flat timing of the routed
+       top (run 15) puts the lane input paths at +123.2 ps of setup at FF,
+       and no lane input path misses hold at SS or FF.
    * - R10
      - Taken over a whole frame with its gap, markers and SKP, the
        sustained figure is about 1.75 updates per cycle against 1.86, and
@@ -173,9 +181,11 @@ test argument.
        at SS.
      - medium
      - Power and IR drop are judged at SS.
-     - Sign-off IR check at SS. The partition passed at 0.88% against its
-       1.0% share in its first full sign-off run, an estimate because it
-       rests on the SRAMs' typical-only views. Not yet run at the top.
+     - Sign-off IR check at SS. The routed partition passes at 0.59% on
+       VDD and 0.52% on VSS against its 1.0% share (run 12), an estimate
+       because it rests on the SRAMs' typical-only views. At the top the
+       check stops on the locked power table, which names the partition's
+       SRAM as a macro of the top; the top's drop is open.
    * - R13
      - The cell ceilings are twice the estimates, and no goal holds clock
        insertion or skew.

@@ -27,9 +27,23 @@ desmodium_tof  2    detailed place      +10.3   0       +6.5   ..        ..   ..
 desmodium_tof  4    detailed place      +8.1    0       -0.8   0         ..   2843    ac52ebb  desmodium_tof_placement.rst
 desmodium_tof  5    detailed place      +5.0    0       -1.3   0         ..   2839    ac52ebb  desmodium_tof_placement.rst
 desmodium_tof  6    detailed place      +5.2    0       -1.8   ..        ..   ..      db8551f  desmodium_tof_placement.rst
+desmodium_tof  7    GDS, sign-off run   -63.1   -3902   -55.6  0         ..   2999.3  fbee357  desmodium_tof_clock_tree.rst
+desmodium_tof  8    clock tree, trial   ..      ..      ..     ..        ..   ..      fbee357  desmodium_tof_clock_tree.rst
+desmodium_tof  9    route, stopped      ..      ..      ..     ..        ..   ..      b9a0917  desmodium_tof_clock_tree.rst
+desmodium_tof  10   clock tree, crash   ..      ..      ..     ..        ..   ..      b9a0917  desmodium_tof_clock_tree.rst
+desmodium_tof  11   clock tree          +8.3    0       +10.0  ..        ..   ..      0017cef  desmodium_tof_clock_tree.rst
+desmodium_tof  12   GDS, sign-off run   met     0       -61.6  0         ..   ..      491c59e  desmodium_tof_clock_tree.rst
+desmodium_tof  13   route, stopped      ..      ..      ..     ..        ..   ..      7b31ce1  desmodium_tof_clock_tree.rst
+desmodium_tof  14   route, stopped      ..      ..      ..     ..        ..   ..      7b31ce1  desmodium_tof_clock_tree.rst
+desmodium_tof  15   GDS, sign-off run   +7.6    0       -24.7  0         0    3216.8  1ff0561  desmodium_tof_clock_tree.rst
 =============  ===  ==================  ======  ======  =====  ========  ===  ======  =======  ===========================
 
 Run 9's slack is the sign-off command's figure in the functional mode. Its
 shift mode misses setup by 1,058 ps and hold by 373 ps (see its record). The
 top's runs are placed with ideal clocks; their hold column is the fast
 corner's, and their fast-corner setup misses by 10.4 ps (see their record).
+From run 7 on, the top's slack is the sign-off command's at SS in function,
+its hold the worst of both modes and all corners, and its DRC column counts
+markers in the rules that the command judges. Run 12's sign-off run was
+stopped after its timing checks, which met setup everywhere. Run 8 tried a
+trunk buffer every 60 um, which was not kept (registers at 602 ps at SS).

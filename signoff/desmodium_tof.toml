@@ -112,6 +112,15 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "a
           "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "every register is a word at a word address, and no writable field reaches above bit 15"
 
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[39]", "m_axis_tdata[40]", "m_axis_tdata[41]", "m_axis_tdata[42]", "m_axis_tdata[43]",
+          "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[48]",
+          "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]",
+          "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]",
+          "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "the result is 39 bits wide, and the interface gives bits [63:39] of each stream word as 0"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -13,55 +13,75 @@ correction) under the `desmodium_tof` top (deskew, CORDICs, unwrap, two
 1.06 GHz core clock (943 ps) and a 100 MHz APB clock, with a scan shift mode
 on one test clock.
 
-![desmodium_tof placed at 943 ps](runs/desmodium_tof_placed.png)
+![desmodium_tof routed at 943 ps](runs/desmodium_tof_routed.png)
 
-The placed top (run 5 of
-[runs/desmodium_tof_placement.rst](runs/desmodium_tof_placement.rst)): the
-four `tof_lane` partitions along the south edge, the two frame buffers
-upright at the east end, the unwrap table and CORDIC logic at the north
-centre. The placed partition is pictured in
+The routed top (run 15 of
+[runs/desmodium_tof_clock_tree.rst](runs/desmodium_tof_clock_tree.rst)):
+the four `tof_lane` partitions along the south edge, the strip of the top's
+own logic above them, and the two frame buffers upright at the east end.
+The placed top and partition are pictured in
+[runs/desmodium_tof_placement.rst](runs/desmodium_tof_placement.rst) and
 [runs/tof_lane_placement.rst](runs/tof_lane_placement.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their designed floorplans at 943 ps, with the slow-corner
-target met at both. The partition has been rebuilt from the current RTL to
-GDS with its designed clock tree and run through the full sign-off command
-(run 12): every check passes except the run record (no recorded figures yet)
-and the mutant score, both listed in `signoff/pending`, so the partition is
-open, not signed off (see
-[runs/tof_lane_clock_tree.rst](runs/tof_lane_clock_tree.rst)). The top has
-no clock tree or routing yet. Every figure below names the commit and run
-that produced it. Figures that rest on the kit's typical-only SRAM views are
-estimates.
+The design is **not signed off**. Both levels are built at full size from
+the current RTL to GDS, with scan chains and designed clock trees, and the
+sign-off command has run in full at both levels:
+
+* `tof_lane` (run 12, commit fa39556; full run on the RTL and bench of 3fa47cc): **SIGNOFF OPEN**.
+  Every check passes, the run record included, except the mutant score
+  (25 of 30, bar 26), whose five survivors are listed with their reasons in
+  `signoff/pending`.
+* `desmodium_tof` (run 15, commit 1ff0561): **SIGNOFF FAIL**. Setup is met
+  in both modes at SS, TT and FF (+7.6 ps in function at SS), DRC passes on
+  288 sampled windows, and LVS, equivalence, RTL match, gate-level runs,
+  crossings, bench, coverage and mutants pass. The structure check failed
+  only on the 25 constant AXI data bits, which are now listed under
+  `[[allow]]` (a structure run on the same database passes). Every other
+  miss stands in `signoff/pending`: hold misses by 2.3 ps on one input path
+  in function and by up to 24.7 ps on the APB handshake toggles in shift,
+  7 pins exceed the slew limit by up to 78 ps, one clock pin has 61.1 ps of
+  slew at TT (limit 60), power and IR drop stop on the locked power table,
+  which names the partition's SRAM as a macro of the top, and the run record
+  has no row yet.
+
+RTL freeze is declared at commit 3fa47cc: the RTL of both levels is frozen
+as it stands there, and a change after it needs a reason from a report, a
+review or a failing test, named in its commit.
+
+Every figure below names the run and commit that produced it. Figures that
+rest on the kit's typical-only SRAM views are estimates.
 
 | Target (specification) | Level | Measured | Source |
 |---|---|---|---|
-| core_clk 943 ps, placed SS WNS >= -47 ps | tof_lane | +0.1 ps, TNS 0 (FF +39.0 ps) | run 7, d362b9c |
-| core_clk 943 ps, placed SS WNS >= -47 ps | desmodium_tof | +5.2 ps, TNS 0 (FF -10.4 ps on the lane inputs) | run 6, db8551f |
-| Setup and hold in both modes at SS and FF after routing | tof_lane | every slack check passes: func SS setup +6.9 ps, hold +10.9 ps, shift SS setup +502 ps | run 12, fa39556 |
-| DRC, LVS, crossings, electrical, equivalence, RTL match, gate-level simulation | tof_lane | PASS | run 12, fa39556 |
-| Cells, estimate 24,000 (ceiling 48,000) | tof_lane | 27,437 at first synthesis, 26,171 now | run 1, 5b9d624 |
-| Cells, estimate 17,000 (ceiling 34,000) | desmodium_tof | 19,230 at 12 CORDIC iterations (19,994 at 14 on an earlier RTL) | run 5, ac52ebb |
-| SLVT at most 25% of cells | tof_lane | 0% | run 7, d362b9c |
-| SLVT at most 25% of cells | desmodium_tof | 20.9% placed (26.6% at synthesis) | run 6, db8551f |
-| Utilization 53% in partitions | tof_lane | 48.6% placed, 50.2% routed | run 7 (d362b9c), run 12 (fa39556) |
-| Outline 1.6:1 and 4.5:1, channels at most 12 um | both | 1.59:1 and 4.63:1; partition channels 10.5 um, frame buffer channel 11.9 um | tof_lane run 7, top run 6 (db8551f) |
-| M7: a third of the tracks free for the chip | desmodium_tof | 4,165 of 12,485 reserved tracks free in the placed abstract | run 6, scripts/check_m7_tracks.py |
-| Static IR drop, 1.0% share per level | tof_lane | 0.59% at SS | run 12, fa39556 |
+| Setup and hold, both modes, SS/TT/FF, routed | tof_lane | all met: func SS setup +6.9 ps, hold +10.9 ps, shift SS setup +502 ps | run 12, fa39556 |
+| Setup and hold, both modes, SS/TT/FF, routed | desmodium_tof | setup met; hold func FF -2.3 ps (1 endpoint), shift -16.8/-20.6/-24.7 ps at SS/TT/FF (open) | run 15, 1ff0561 |
+| DRC, LVS, routing, crossings, equivalence, RTL match | tof_lane | PASS | run 12, fa39556 |
+| LVS, routing, crossings, equivalence, RTL match, grid, macros, placement | desmodium_tof | PASS, DRC PASS (288 of 1,440 windows) | run 15, 1ff0561 |
+| Gate-level runs of synthesized and final netlists, all ones and random starts | both | PASS (the top with the partition's routed netlist inside) | lane run 12; top run 15 |
+| Flat timing across both levels (own script) | both | func SS -28.3 ps at `scan_out[15]`, shift SS -191.1 ps at `scan_in[12]`, shift hold -24.7 ps at FF; hold inside a partition equals the partition alone (open) | run 15, `make flat-timing` |
+| core_clk insertion 600 ps, skew 100 ps across both levels (own script) | both | 575.2 ps, 109.0 ps at SS (open); FF 380.2 ps, 87.2 ps | run 15, `make clock-targets` |
+| rx_clk insertion 350 ps, skew 80 ps (own script) | tof_lane | 189.9 ps, 19.7 ps at SS | run 15, `make clock-targets` |
+| Gray pointers 600 ps, spread under 200 ps (own script) | tof_lane | 150.5 ps, 45.5 ps at SS | run 12, `make gray-targets` |
+| Scan shift through every chain (own script) | both | 4 of 4 chains (3,773 flops) and 20 of 20 chains (18,263 flops) pass | run 12 and run 15, `make scan-shift-lane scan-shift-top` |
+| No control output unknown after reset (own script, Icarus) | both | PASS on both RTLs and the partition's routed netlist | `make four-state`, 3fa47cc |
+| Static IR drop, 1.0% share per level | tof_lane | 0.59% (VDD), 0.52% (VSS) at SS | run 12, fa39556 |
+| Static IR drop, 1.0% share per level | desmodium_tof | not measured: the check stops on the locked power table (open) | run 15 |
+| M7: a third of the tracks free for the chip | desmodium_tof | 4,165 of 12,485 reserved tracks free in the routed abstract | run 15, `make top-m7-check` |
+| Cells, estimate 24,000 (ceiling 48,000) | tof_lane | 26,299 at synthesis, 27,974 routed | run 12, fa39556 |
+| Cells, estimate 17,000 (ceiling 34,000) | desmodium_tof | 19,230 at synthesis, 23,153 routed | run 15, 1ff0561 |
+| SLVT at most 25% of cells | both | 0% (partition), 17.76% (top), 3.05% over both levels | `make level-figures`, run 15 |
+| Utilization 53% in partitions | tof_lane | 50.20% routed | run 12, fa39556 |
+| Outline 1.6:1 and 4.5:1, channels at most 12 um | both | tof_lane 175.50 x 111.24 um (1.58:1), core 173.34 x 109.08 um; top 799.04 x 174.42 um (4.58:1); channels 10.5 and 11.9 um | runs 12 and 15 |
 | updates_per_cycle >= 1.86 | both | 1.8839 | bench workload run, d0efb25 |
 | hot_bank_updates_per_cycle >= 0.46 | both | 0.4712 | bench hot_bank run, d0efb25 |
 | pass_cycles_per_pixel <= 2.05 | both | 2.0127 | bench workload run, d0efb25 |
-| Bench, 12 runs under 40 s | both | PASS, about 25 s of simulation | signoff bench, d27b7a3 |
-| Coverage 90% lines and branches | both | PASS (99.7% lines, 98.5% branches at the top) | signoff coverage, d0efb25 |
-| Mutants 26 of 30 and 14 of 20 | desmodium_tof | PASS | signoff mutants, CI at e7cc578 |
-| Mutants 26 of 30 and 14 of 20 | tof_lane | 25 of 30 and 19 of 20 (open, in signoff/pending with each survivor's reason) | signoff mutants, CI at e7cc578 |
+| Bench, 12 runs under 40 s | both | PASS (15.0 s and 13.5 s of simulation) | signoff bench, 5936835 |
+| Coverage 90% lines and branches | both | PASS | signoff coverage, run 15 |
+| Mutants 26 of 30 and 14 of 20 | desmodium_tof | PASS | signoff mutants, run 15 |
+| Mutants 26 of 30 and 14 of 20 | tof_lane | 25 of 30 (open) and 20 of 20 | signoff mutants, full run on 3fa47cc |
 | Protocol models | both | deskew.m 479,596 states, bank.m 830,500 states, no error | make model, 1caae18 (formal/README.rst) |
-| Clock skew 100 ps, insertion 600 ps; rx_clk 80 ps, 350 ps | both | partition alone: skew 29 ps, core_clk 239 ps and rx_clk 162 ps mean arrival (command's figures); across both levels not measured | run 12, fa39556 |
-| Clock tree, routing, GDS, DRC, LVS, IR, power, sign-off run | desmodium_tof | not run (open) | |
-| Flat timing across both levels, scan shift simulation, four-state simulation, cross-level skew and Gray-spread scripts | both | not written yet (open) | |
-| Sign-off record of the partition's figures (runs/signoff.csv) | tof_lane | not recorded (open, in signoff/pending) | |
 
 ## Tools
 
@@ -79,17 +99,21 @@ levels, the reference model's self-tests and the check that the committed
 cases equal the generated ones, the flow of `tof_lane` through global
 placement with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. From a clean clone at commit d27b7a3 it took 26.5 minutes on 4
-threads, most of it in the two mutant checks.
+netlist.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make lane-place`, `make top-place` | a level's flow through placement |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` |
+| `make lane-final`, `make top-final` | a level's flow to GDS (the top needs the partition's views) |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) in `build/views/` |
+| `make -k signoff` | every level from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their bad-input targets |
+| `make own-checks` | scan shift, four-state, flat timing, clock, Gray pointer and level checks on the routed databases |
+| `make own-negative` | each own check run on a bad input, passing only when the check fails |
 | `make model` | the Murphi protocol models |
 | `python3 model/gen_cases.py --out tests/cases` | regenerate the test cases |
+
+The flow runs of this pass used 8 to 10 threads (`NUM_CORES`); `make`
+defaults to 4, and a run repeats exactly only at the same count.
 
 ## Contents
 
