@@ -126,6 +126,7 @@ defaults to 4, and a run repeats exactly only at the same count.
 | `formal/` | Murphi models of the deskew protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS configurations, hooks and floorplan generators |
-| `signoff/` | sign-off configurations and the specification's limits |
+| `signoff/` | sign-off configurations, the specification's limits and the open items (`pending`) |
+| `scripts/` | the project's own checks: scan shift and four-state simulation, flat timing, clock, Gray pointer and level figures, floorplan and M7 track checks |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
