@@ -3,9 +3,12 @@ include = "signoff/desmodium_tof.limits.toml"
 design = "design.json"
 
 # Views of the hardened partition; an early run may point them at the views
-# that the top's flow writes from an earlier stage (-D lane_views=...)
+# that the top's flow writes from an earlier stage (-D lane_views=...). The
+# gate-level runs take the partition's routed netlist (lane_model); runs of
+# the RTL alone may name its synthesized netlist instead.
 [vars]
 lane_views = "build/views/tof_lane"
+lane_model = "build/views/tof_lane/6_final.v"
 
 [files]
 synth = "build/flow_top/results/asap7/desmodium_tof/base/1_2_yosys.v"
@@ -140,7 +143,7 @@ reason = "the flow swaps every flop without an asynchronous reset for a scan flo
 # runs start both levels' registers from all ones and random values
 [[macro]]
 name  = "tof_lane"
-model = ["$lane_views/6_final.v"]
+model = ["$lane_model"]
 lef   = "$lane_views/tof_lane.lef"
 gds   = "$lane_views/6_final.gds"
 lib   = { slow = "$lane_views/tof_lane_slow.lib", typical = "$lane_views/tof_lane_typical.lib", fast = "$lane_views/tof_lane_fast.lib" }

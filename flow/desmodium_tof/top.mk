@@ -156,9 +156,14 @@ SIGNOFF_TARGETS += top-signoff
 # Top: CI
 # ----------------------------------------------------------------------------
 
+# The function checks run on the RTL, but the partition's model must exist:
+# its synthesized netlist from the CI flow stands in for the routed one.
+$(LANE_CI_RESULTS)/1_2_yosys.v:
+	$(call orfs,$(LANE_CONFIG),$(LANE_CI_WORK),synth)
+
 .PHONY: ci-top-function
-ci-top-function:
+ci-top-function: $(LANE_CI_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
-	    --out $(TOP_WORK)/ci_function
+	    -D lane_model=$(LANE_CI_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/ci_function
 
 CI_TARGETS += ci-top-function top-early
