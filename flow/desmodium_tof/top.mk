@@ -144,22 +144,23 @@ top-signoff-design:
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(NUM_CORES) --only lock,design \
 	    --out $(TOP_WORK)/signoff_design
 
+# The checks of the RTL and of the synthesized netlist need the partition's
+# model to exist: its synthesized netlist from the CI flow stands in for the
+# routed one.
+$(LANE_CI_RESULTS)/1_2_yosys.v:
+	$(call orfs,$(LANE_CONFIG),$(LANE_CI_WORK),synth)
+
 # CI does not place the top: its constraints are held to the limits on the
 # synthesized netlist.
-top-early: top-netlist
+top-early: top-netlist $(LANE_CI_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(NUM_CORES) --early $(TOP_NETLIST) \
-	    --out $(TOP_WORK)/signoff_early
+	    -D lane_model=$(LANE_CI_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/signoff_early
 
 SIGNOFF_TARGETS += top-signoff
 
 # ----------------------------------------------------------------------------
 # Top: CI
 # ----------------------------------------------------------------------------
-
-# The function checks run on the RTL, but the partition's model must exist:
-# its synthesized netlist from the CI flow stands in for the routed one.
-$(LANE_CI_RESULTS)/1_2_yosys.v:
-	$(call orfs,$(LANE_CONFIG),$(LANE_CI_WORK),synth)
 
 .PHONY: ci-top-function
 ci-top-function: $(LANE_CI_RESULTS)/1_2_yosys.v
