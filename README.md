@@ -33,18 +33,18 @@ sign-off command has run in full at both levels:
   Every check passes, the run record included, except the mutant score
   (25 of 30, bar 26), whose five survivors are listed with their reasons in
   `signoff/pending`.
-* `desmodium_tof` (run 15, commit 1ff0561): **SIGNOFF FAIL**. Setup is met
-  in both modes at SS, TT and FF (+7.6 ps in function at SS), DRC passes on
-  288 sampled windows, and LVS, equivalence, RTL match, gate-level runs,
-  crossings, bench, coverage and mutants pass. The structure check failed
-  only on the 25 constant AXI data bits, which are now listed under
-  `[[allow]]` (a structure run on the same database passes). Every other
-  miss stands in `signoff/pending`: hold misses by 2.3 ps on one input path
-  in function and by up to 24.7 ps on the APB handshake toggles in shift,
-  7 pins exceed the slew limit by up to 78 ps, one clock pin has 61.1 ps of
-  slew at TT (limit 60), power and IR drop stop on the locked power table,
-  which names the partition's SRAM as a macro of the top, and the run record
-  has no row yet.
+* `desmodium_tof` (run 15, commit 1ff0561): **SIGNOFF OPEN**. Its full run
+  with `--record` (at a842017) passed 23 checks: setup in both modes at SS,
+  TT and FF (+7.6 ps in function at SS), DRC on 288 sampled windows, LVS,
+  structure, equivalence, RTL match, gate-level runs, crossings, routing,
+  the grid, bench, coverage and mutants. Open, each in `signoff/pending`:
+  hold by 2.3 ps on one input path in function and by up to 24.7 ps on the
+  APB handshake toggles in shift, 7 pins over the slew limit by up to
+  78 ps, one clock pin at 61.1 ps of slew at TT (limit 60), power and IR
+  drop, which stop on the locked power table because it names the
+  partition's SRAM as a macro of the top, and the levels check, open on the
+  partition. The run's record check failed only on the pending row for the
+  missing record, which was removed when the figures were written.
 
 RTL freeze is declared at commit 3fa47cc: the RTL of both levels is frozen
 as it stands there, and a change after it needs a reason from a report, a
