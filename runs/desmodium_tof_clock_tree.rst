@@ -24,7 +24,7 @@ drop, which stop on the locked power table. The run's last lines were::
     SIGNOFF FAIL desmodium_tof (not signed off): 22 passed; failed: structure, power, ir, slack, clocks, electrical, record; open: levels
 
 With the misses listed in ``signoff/pending`` and the constant bits allowed,
-the same database was run again with ``--record`` (commit a842017). It wrote
+the same database was run again with ``--record`` (configuration of commit 1a3af14). It wrote
 the top's figures to ``runs/signoff.csv`` and printed::
 
     SIGNOFF FAIL desmodium_tof (not signed off): 23 passed; failed: record; open: power, ir, slack, clocks, electrical, levels

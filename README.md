@@ -34,7 +34,7 @@ sign-off command has run in full at both levels:
   (25 of 30, bar 26), whose five survivors are listed with their reasons in
   `signoff/pending`.
 * `desmodium_tof` (run 15, commit 1ff0561): **SIGNOFF OPEN**. Its full run
-  with `--record` (at a842017) passed 23 checks: setup in both modes at SS,
+  with `--record` (configuration of 1a3af14) passed 23 checks: setup in both modes at SS,
   TT and FF (+7.6 ps in function at SS), DRC on 288 sampled windows, LVS,
   structure, equivalence, RTL match, gate-level runs, crossings, routing,
   the grid, bench, coverage and mutants. Open, each in `signoff/pending`:
