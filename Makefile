@@ -31,6 +31,22 @@ CI_TARGETS      :=
 SIGNOFF_TARGETS :=
 VIEW_TARGETS    :=
 
+# Timing views of one level's final database, each corner in a session of
+# its own, since with several corners loaded the fast view would take the
+# slow corner's clock-to-output, and from the final SDC without its driving
+# cells, which write_timing_model would count into every arc:
+# $(call timing_views,CONFIG,RESULTS,WORK,WORK_RESULTS,TYPICAL_LIBS,ARGS)
+define timing_views
+mkdir -p $(4)
+ln -s $(2)/6_final.odb $(4)/6_final.odb
+ln -s $(2)/6_final.spef $(4)/6_final.spef
+sed '/^set_driving_cell/d' $(2)/6_final.sdc > $(4)/6_final.sdc
+$(call orfs,$(1),$(3),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow $(6))
+$(call orfs,$(1),$(3),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast $(6))
+$(call orfs,$(1),$(3),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical $(6) \
+    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(5)')
+endef
+
 # ----------------------------------------------------------------------------
 # Lane partition: flow
 # ----------------------------------------------------------------------------
@@ -84,10 +100,7 @@ lane-image:
 # ----------------------------------------------------------------------------
 
 # Views for the top and for hand-off, written from the final database in a
-# work folder of their own: one session per corner, since with several
-# corners loaded the fast view would take the slow corner's clock-to-output,
-# and from the final SDC without its driving cells, which write_timing_model
-# would count into every arc.
+# work folder of their own
 LANE_VIEWS         := $(BUILD)/views/tof_lane
 LANE_VIEWS_WORK    := $(LANE_WORK)/views
 LANE_VIEWS_RESULTS := $(LANE_VIEWS_WORK)/results/asap7/tof_lane/base
@@ -100,14 +113,8 @@ lane-views: $(LANE_VIEWS)/tof_lane.lef
 
 $(LANE_VIEWS)/tof_lane.lef: $(LANE_RESULTS)/6_final.odb
 	rm -rf $(LANE_VIEWS_WORK) $(LANE_VIEWS)
-	mkdir -p $(LANE_VIEWS_RESULTS) $(LANE_VIEWS)
-	ln -s $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS_RESULTS)/6_final.odb
-	ln -s $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS_RESULTS)/6_final.spef
-	sed '/^set_driving_cell/d' $(LANE_RESULTS)/6_final.sdc > $(LANE_VIEWS_RESULTS)/6_final.sdc
-	$(call orfs,$(LANE_CONFIG),$(LANE_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow)
-	$(call orfs,$(LANE_CONFIG),$(LANE_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast)
-	$(call orfs,$(LANE_CONFIG),$(LANE_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
+	mkdir -p $(LANE_VIEWS)
+	$(call timing_views,$(LANE_CONFIG),$(LANE_RESULTS),$(LANE_VIEWS_WORK),$(LANE_VIEWS_RESULTS),,)
 	cp $(LANE_VIEWS_RESULTS)/tof_lane.lef $(LANE_VIEWS_RESULTS)/tof_lane_slow.lib \
 	    $(LANE_VIEWS_RESULTS)/tof_lane_fast.lib $(LANE_VIEWS_RESULTS)/tof_lane_typical.lib $(LANE_VIEWS)/
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/

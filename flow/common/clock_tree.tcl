@@ -86,3 +86,45 @@ proc mean_clock_pin_arrival {pins} {
     }
     return [expr {$total / max([llength $pins], 1)}]
 }
+
+# Instance that drives a net, or "" where none does
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Point on the row nearest to a location: the location moved into that row,
+# at the row's bottom edge
+proc nearest_row_point {x y} {
+    set gap ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+        set row_y [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+        set length [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$gap eq "" || $length < $gap} {
+            set gap   $length
+            set point [list $row_x [$box yMin]]
+        }
+    }
+    return $point
+}
+
+# Register clock pins of a clock, less the given pins
+proc clock_pins_except {clock excluded} {
+    set names [dict create]
+    foreach pin $excluded {
+        dict set names [get_full_name $pin] 1
+    }
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![dict exists $names [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}

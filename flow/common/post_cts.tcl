@@ -49,18 +49,7 @@ foreach entry $::sram_clock_pins {
         }
     }
     if {$y eq ""} {
-        set gap ""
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            set row_x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 1)}]
-            set row_y [expr {min(max($pin_y, [$box yMin]), [$box yMax] - 1)}]
-            set length [expr {abs($row_x - $pin_x) + abs($row_y - $pin_y)}]
-            if {$gap eq "" || $length < $gap} {
-                set gap $length
-                set x   $row_x
-                set y   [$box yMin]
-            }
-        }
+        lassign [nearest_row_point $pin_x $pin_y] x y
     }
 
     set nearest  ""

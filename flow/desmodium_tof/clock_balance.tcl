@@ -75,11 +75,7 @@ proc clock_targets {insertion} {
         if {![regexp {^tap_[a-z]+$} $name]} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set input [[$iterm getInst] findITerm A]
-            }
-        }
+        set input [[net_driver $net] findITerm A]
         dict set targets $name [list [tap_pins [string range $name 4 end]] $input 0.0]
     }
     foreach inst [$block getInsts] {

@@ -8,7 +8,6 @@ source $::env(COMMON_FLOW)/report_stage.tcl
 source $::env(TOP_FLOW)/clock_balance.tcl
 
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -32,18 +31,7 @@ foreach entry $::partition_clock_pins {
     set iterm [$block findITerm [join $entry /]]
     lassign [$iterm getAvgXY] found pin_x pin_y
 
-    set gap ""
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set row_x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 1)}]
-        set row_y [expr {min(max($pin_y, [$box yMin]), [$box yMax] - 1)}]
-        set length [expr {abs($row_x - $pin_x) + abs($row_y - $pin_y)}]
-        if {$gap eq "" || $length < $gap} {
-            set gap $length
-            set x   $row_x
-            set y   [$box yMin]
-        }
-    }
+    lassign [nearest_row_point $pin_x $pin_y] x y
 
     set nearest ""
     foreach net [lsort -unique $trunk_nets] {
@@ -93,10 +81,12 @@ utl::info FLW 1014 [format "post_cts: registers of both levels at %.1f ps at SS"
 # on the way from the mux to the west tap, delay buffers included, that
 # brings their mean arrival in shift at least 16 ps ahead of the core
 # registers' at SS, less half a buffer. Buffers then go in ahead of that
-# input while they are earlier than that by more than half a buffer. The lead covers the west branch's long
-# wires, which make the APB registers later at FF: balanced at SS, the
-# crossings into pclk missed hold in shift by up to 21 ps, and on the west
-# tap's own net the APB registers came out 131 ps late.
+# input while they are earlier than that by more than half a buffer. The
+# lead covers the west branch's long wires, which make the APB registers
+# later at FF: balanced at SS, the crossings into pclk missed hold in shift
+# by up to 21 ps, and on the west tap's own net the APB registers came out
+# 131 ps late.
+
 # The tree builder's long-wire repair may have buffered the root net on its
 # way to the mux, so the input is found through buffers, and buffers that
 # are left driving nothing are removed.
@@ -105,12 +95,7 @@ proc driven_from {net root} {
         if {$net eq $root} {
             return 1
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             return 0
         }
@@ -152,26 +137,12 @@ while {$net ne "NULL"} {
     if {$net eq $root} {
         break
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
+    set driver [net_driver $net]
     set net [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
 }
 
 set apb_pins  [all_registers -clock pclk -clock_pins]
-set apb_names [dict create]
-foreach pin $apb_pins {
-    dict set apb_names [get_full_name $pin] 1
-}
-set core_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {![dict exists $apb_names [get_full_name $pin]]} {
-        lappend core_pins $pin
-    }
-}
+set core_pins [clock_pins_except core_clk $apb_pins]
 
 proc shift_offset {core_pins apb_pins} {
     estimate_parasitics -placement

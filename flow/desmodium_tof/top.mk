@@ -84,9 +84,8 @@ SIGNOFF_TARGETS += top-m7-check
 # Top: views
 # ----------------------------------------------------------------------------
 
-# Liberty of the top for each corner, each in a session of its own and from
-# the final SDC without its driving cells, as for the partition. The LEF is
-# the top's own abstract, which leaves the reserved M7 tracks open.
+# Liberty of the top for each corner, written as for the partition. The LEF
+# is the top's own abstract, which leaves the reserved M7 tracks open.
 TOP_VIEWS         := $(BUILD)/views/desmodium_tof
 TOP_VIEWS_WORK    := $(TOP_WORK)/views
 TOP_VIEWS_RESULTS := $(TOP_VIEWS_WORK)/results/asap7/desmodium_tof/base
@@ -94,17 +93,9 @@ TOP_VIEWS_RESULTS := $(TOP_VIEWS_WORK)/results/asap7/desmodium_tof/base
 .PHONY: top-views
 top-views: top-final top-abstract
 	rm -rf $(TOP_VIEWS) $(TOP_VIEWS_WORK)
-	mkdir -p $(TOP_VIEWS) $(TOP_VIEWS_RESULTS)
-	ln -s $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS_RESULTS)/6_final.odb
-	ln -s $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_RESULTS)/6_final.spef
-	sed '/^set_driving_cell/d' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS_RESULTS)/6_final.sdc
-	for corner in slow fast; do \
-	    $(call orfs,$(TOP_CONFIG),$(TOP_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final \
-	        CORNERS=$$corner LANE_VIEWS=$(TOP_LANE_VIEWS)) || exit 1; \
-	done
-	$(call orfs,$(TOP_CONFIG),$(TOP_VIEWS_WORK),do-generate_abstract ABSTRACT_SOURCE=6_final \
-	    CORNERS=typical LANE_VIEWS=$(TOP_LANE_VIEWS) \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(TOP_LANE_VIEWS)/tof_lane_typical.lib')
+	mkdir -p $(TOP_VIEWS)
+	$(call timing_views,$(TOP_CONFIG),$(TOP_RESULTS),$(TOP_VIEWS_WORK),$(TOP_VIEWS_RESULTS),\
+	    $(TOP_LANE_VIEWS)/tof_lane_typical.lib,LANE_VIEWS=$(TOP_LANE_VIEWS))
 	cp $(TOP_VIEWS_RESULTS)/desmodium_tof_slow.lib $(TOP_VIEWS_RESULTS)/desmodium_tof_fast.lib \
 	    $(TOP_VIEWS_RESULTS)/desmodium_tof_typical.lib $(TOP_VIEWS)/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/

@@ -58,16 +58,7 @@ utl::info FLW 992 "post_cts: rx clock mux test input on [$root_net getName]"
 # root net and the rest of the core tree, after the mux's tap, until the two
 # trees' mean arrivals in shift lie within half a buffer of each other.
 set rx_pins   [all_registers -clock rx_clk -clock_pins]
-set rx_names  [dict create]
-foreach pin $rx_pins {
-    dict set rx_names [get_full_name $pin] 1
-}
-set core_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {![dict exists $rx_names [get_full_name $pin]]} {
-        lappend core_pins $pin
-    }
-}
+set core_pins [clock_pins_except core_clk $rx_pins]
 
 set_propagated_clock [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
