@@ -99,7 +99,7 @@ levels, the reference model's self-tests and the check that the committed
 cases equal the generated ones, the flow of `tof_lane` through global
 placement with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. From a clean clone at commit a842017 it took 18 minutes on 4
+netlist. From a clean clone at commit 46c374a it took 18 minutes on 4
 threads, most of it in the two mutant checks.
 
 | Command | What it does |
