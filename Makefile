@@ -15,6 +15,9 @@ NUM_CORES      ?= 4
 FLOW_HOME      ?= /opt/orfs/flow
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
+# Extra arguments of the full sign-off run at each level, such as --record,
+# which writes the run's figures to runs/signoff.csv for a release
+SIGNOFF_ARGS   ?=
 BUILD          := $(CURDIR)/build
 
 # Yosys maps every flop to DFFHQx4 and DFFLQx4, which have no scan twin. The
@@ -161,7 +164,7 @@ VIEW_TARGETS   += lane-views
 
 .PHONY: lane-signoff lane-signoff-design
 lane-signoff: lane-final
-	$(SIGNOFF) run $(LANE_SIGNOFF) -j $(NUM_CORES)
+	$(SIGNOFF) run $(LANE_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 lane-signoff-design:
 	$(SIGNOFF) run $(LANE_SIGNOFF) -j $(NUM_CORES) --only lock,design \

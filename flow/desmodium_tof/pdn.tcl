@@ -88,6 +88,15 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAMs' supply pins are M4 stripes, which the M5 straps cross.
+# The SRAMs' supply pins are M4 bars across their width, which M5 straps
+# cross. The core grid's M5 pitch of 5.4 um leaves the unwrap table (8.36 um
+# wide) a single VDD and a single VSS strap for its 4.5 mW, and that strap
+# gave the top's worst static drop (1.11% on VDD and 1.09% on VSS in top run
+# 17). Over the SRAMs their own grid puts the M5 pairs at a fifth of that
+# pitch, each joined down to the bars and up to the core grid's M6 straps.
+# With only the grid of run 17's routed database rebuilt so, the sign-off
+# command read 0.71% and 0.82%, the worst now at a clock buffer in the strip.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram7_256x32} -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -133,7 +133,7 @@ top-image-routed:
 
 .PHONY: top-signoff top-signoff-design top-early
 top-signoff: top-eco
-	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(NUM_CORES)
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 top-signoff-design:
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(NUM_CORES) --only lock,design \
