@@ -280,6 +280,9 @@ clock-targets-negative: $(CHECKS_CLOCKS_LANE)
 	sed '/^end$$/d' $(firstword $(CHECKS_CLOCKS_LANE)) > $(CHECKS_BAD)/clocks-func-SS.rpt
 	$(call checks_expect_fail,$(PYTHON) $(CHECKS_TIMING)/check_targets.py clocks \
 	    $(CHECKS_BAD)/clocks-func-SS.rpt,did not finish)
+	sed '/^boundary core_clk /d' $(firstword $(CHECKS_CLOCKS_LANE)) > $(CHECKS_BAD)/clocks-func-SS.rpt
+	$(call checks_expect_fail,$(PYTHON) $(CHECKS_TIMING)/check_targets.py clocks \
+	    $(CHECKS_BAD)/clocks-func-SS.rpt,no core_clk boundary arrival)
 
 # A tighter spread; a bus that lost a bit
 gray-targets-negative: $(CHECKS_GRAY)

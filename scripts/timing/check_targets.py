@@ -153,16 +153,24 @@ def check_clocks(args):
         if mode != "func":
             continue
 
-        # Partition alone: its shares of the core_clk targets, and the rx_clk targets
+        # Partition alone: its shares of the core_clk targets, and the rx_clk
+        # targets. Insertion counts from the cells that the clock port drives,
+        # as it does from a partition's pin at the top: the arrival there
+        # holds the SDC's driving cell, which stands for the top's driver.
         if level == "tof_lane":
             for clock in ("core_clk", "rx_clk"):
                 if clock not in groups or "tof_lane" not in groups[clock]:
                     raise ReportError(f"{path}: no {clock} sinks in tof_lane")
+                if (clock, "tof_lane") not in boundary:
+                    raise ReportError(f"{path}: no {clock} boundary arrival in tof_lane")
             core = groups["core_clk"]["tof_lane"]
-            over("core_clk insertion in the partition", core["max"], args.lane_insertion)
+            core_pin = boundary[("core_clk", "tof_lane")]
+            over("core_clk insertion in the partition from its pin", core["max"] - core_pin,
+                 args.lane_insertion)
             over("core_clk skew in the partition", core["max"] - core["min"], args.lane_skew)
             rx = groups["rx_clk"]["tof_lane"]
-            over("rx_clk insertion", rx["max"], args.rx_insertion)
+            rx_pin = boundary[("rx_clk", "tof_lane")]
+            over("rx_clk insertion from the partition pin", rx["max"] - rx_pin, args.rx_insertion)
             over("rx_clk skew", rx["max"] - rx["min"], args.rx_skew)
             continue
 

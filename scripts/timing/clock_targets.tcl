@@ -16,7 +16,8 @@ puts $out "# derates included, from the clock's edge at its source port."
 puts $out "# Sinks: clock pins of every register and SRAM that the clock reaches."
 puts $out "# Skew: latest minus earliest arrival over the sinks of one clock."
 puts $out "# Boundary: latest arrival at the cell inputs that a partition's clock"
-puts $out "# pin drives, so the wire from the pin counts at the top."
+puts $out "# pin drives, so the wire from the pin counts at the top; on the partition"
+puts $out "# alone, at the cell inputs that its clock ports drive."
 puts $out "session $level $mode $corner"
 
 sta::worst_slack_cmd max
@@ -86,22 +87,36 @@ foreach key [lsort [dict keys $arrivals]] {
 # Partition boundary
 # ----------------------------------------------------------------------------
 
+# Latest arrival at the cell inputs that a clock net drives, by clock
+proc net_boundary {net inside} {
+    set latest {}
+    foreach pin [get_pins -of_objects $net] {
+        if {![string match $inside [get_full_name $pin]]} continue
+        if {[get_property $pin direction] ne "input"} continue
+        dict for {clock latency} [clock_latencies $pin rise] {
+            if {![dict exists $latest $clock] || $latency > [dict get $latest $clock]} {
+                dict set latest $clock $latency
+            }
+        }
+    }
+    return $latest
+}
+
+# At the top, each partition copy's clock pins. On the partition alone, its
+# clock ports: the arrival there includes the SDC's driving cell, which
+# stands for the top's clock driver outside the partition.
 if {$level eq "desmodium_tof"} {
     foreach lane $lanes {
         foreach port {core_clk rx_clk} {
-            set latest {}
-            foreach pin [get_pins -of_objects [get_nets $lane/$port]] {
-                if {![string match $lane/* [get_full_name $pin]]} continue
-                if {[get_property $pin direction] ne "input"} continue
-                dict for {clock latency} [clock_latencies $pin rise] {
-                    if {![dict exists $latest $clock] || $latency > [dict get $latest $clock]} {
-                        dict set latest $clock $latency
-                    }
-                }
-            }
-            dict for {clock latency} $latest {
+            dict for {clock latency} [net_boundary [get_nets $lane/$port] $lane/*] {
                 puts $out [format "boundary %s %s %s %.1f" $clock $lane $port $latency]
             }
+        }
+    }
+} else {
+    foreach port {core_clk rx_clk} {
+        dict for {clock latency} [net_boundary [get_nets $port] *] {
+            puts $out [format "boundary %s tof_lane %s %.1f" $clock $port $latency]
         }
     }
 }
