@@ -12,6 +12,12 @@ SHELL          := /bin/bash
 # ----------------------------------------------------------------------------
 
 NUM_CORES      ?= 4
+
+# The targets of this file run one at a time, even under -j: several of
+# them start the flow of the same level in the same work folder, and two
+# such runs side by side spoil each other's results. Each flow step takes
+# its threads from NUM_CORES.
+.NOTPARALLEL:
 FLOW_HOME      ?= /opt/orfs/flow
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
