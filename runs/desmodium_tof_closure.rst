@@ -73,11 +73,26 @@ Run 17 read::
 
 The partitions' nodes now lie under the limit, and the worst point is the
 unwrap table, an 8.36 um wide SRAM whose M4 supply bars take their current
-from the one or two M5 straps that cross it at the 5.4 um pitch. Denser M5
-straps over the top's SRAMs, in their macro grid, are the next step. They
-were not tried in this pass. The drop stays open in ``signoff/pending``
-after three fixes. The sum over both levels is 1.65% per rail at most
-(partition 0.54%), within the specification's 2%.
+from the one or two M5 straps that cross it at the 5.4 um pitch. The sum
+over both levels is 1.65% per rail at most (partition 0.54%), within the
+specification's 2%.
+
+Over the SRAM, the layout of run 17 has one VDD strap on M5 (x = 417.3 um)
+with 144 V4 cuts down to the bars and 24 V5 cuts up to M6, for the SRAM's
+4.5 mW. The 2% of drop next to it, in the strip at x = 409 um, shares that
+strap's M6 and M7. The fourth fix gives the top's SRAMs a macro grid of
+their own with M5 pairs at a 1.08 um pitch, joined down to the bars and up
+to M6 (``flow/desmodium_tof/pdn.tcl``, commit 8b2a18d). It was judged
+before a new run: run 17's routed database, with only its supply grid
+removed and built again by that script in a scratch session, read in
+``signoff run --only ir``::
+
+    run 17 as routed:            VDD 1.1095 %  (u_unwrap_table, 6.99 mV)   VSS 1.0878 %
+    run 17, SRAM grid rebuilt:   VDD 0.71 %    (clkbuf_4_12_0_tap_centre)  VSS 0.82 %
+
+Over the SRAM the grid then has 11 M5 shapes, 529 V4 cuts and 72 V5 cuts.
+The rebuilt grid crosses the routed signal wires, so that figure is for the
+grid alone; the release run below builds it before placement.
 
 Hold in both modes
 ==================
