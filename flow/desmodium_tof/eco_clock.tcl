@@ -10,7 +10,8 @@
 # share, 103.3 ps of skew across both levels at SS). Delay buffers ahead of
 # the latest partition pin are taken out, one at a time, until the skew
 # across both levels and every partition pin lie inside the targets by a
-# margin, or the latest sinks are the top's own.
+# margin, or the latest sinks are the top's own. The top's own sinks that
+# come too early against the partitions' mean arrival are then delayed.
 
 source $::env(TOP_FLOW)/clock_balance.tcl
 
@@ -133,3 +134,90 @@ for {set round 0} {$round < 8} {incr round} {
     utl::info FLW 1124 "eco_clock: [lindex $buffers 0] removed ahead of $lane"
 }
 
+
+# ----------------------------------------------------------------------------
+# The top's early sinks
+# ----------------------------------------------------------------------------
+
+# The specification holds the top's core_clk sinks within 50 ps of each
+# partition's mean sink arrival. In top run 17 three sinks at the east end
+# (the frame buffer SRAMs' clock pins and one register) lay 62.8 ps before
+# the latest partition mean in flat timing, and every other sink within the
+# share. Here a partition's mean is its pin's arrival plus the mean of its
+# view's tree paths, which leaves out the partition's wire from the pin, as
+# above, so the same margin stands inside the share. Each top sink earlier
+# than the latest mean less that window gets delay buffers ahead of its own
+# clock pin, one at a time, until it lies inside it. A sink later than the
+# earliest mean plus the window would need an earlier branch, which this
+# stage does not build; it is reported. On run 17's routed database the
+# step moved five sinks by one buffer each, and flat timing then put the
+# earliest top sink (a frame buffer register, 499.5 ps at SS) 47.5 ps before
+# the latest partition mean; the session had put that mean 17.8 ps earlier
+# than flat timing does, so the margin of 20 ps left 2.5 ps.
+set offset_window [expr {50.0 - $::env(ECO_CLOCK_MARGIN)}]
+set lane_insertion [view_insertion $::env(LANE_VIEWS)/tof_lane_slow.lib]
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+set means {}
+foreach lane $lanes {
+    lappend means [expr {[clock_pin_arrival [get_pins $lane/core_clk] core_clk] + $lane_insertion}]
+}
+set latest_mean   [tcl::mathfunc::max {*}$means]
+set earliest_mean [tcl::mathfunc::min {*}$means]
+set low_bound  [expr {$latest_mean - $offset_window}]
+set high_bound [expr {$earliest_mean + $offset_window}]
+
+# The top's register clock pins and its SRAMs' clock pins
+set sinks [dict create]
+foreach pin $top_pins {
+    dict set sinks [get_full_name $pin] $pin
+}
+foreach cell [get_cells -hierarchical *] {
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+        foreach pin [get_pins -of_objects $cell -filter "name == clk"] {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+}
+set sinks [dict values $sinks]
+
+set early {}
+set late 0
+foreach pin $sinks {
+    set arrival [clock_pin_arrival $pin core_clk]
+    if {$arrival eq ""} {
+        continue
+    }
+    if {$arrival < $low_bound} {
+        lappend early $pin
+    }
+    if {$arrival > $high_bound} {
+        incr late
+    }
+}
+utl::info FLW 1126 [format "eco_clock: partition means %.1f to %.1f ps, top sinks kept within %.1f to %.1f ps: %d early, %d late" \
+    $earliest_mean $latest_mean $low_bound $high_bound [llength $early] $late]
+if {[llength $early] > 64} {
+    utl::error FLW 1127 "eco_clock: [llength $early] early top sinks, more than a delay buffer each can serve"
+}
+
+set index 0
+foreach pin $early {
+    set name  [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set before [clock_pin_arrival $pin core_clk]
+    set count 0
+    while {[clock_pin_arrival $pin core_clk] < $low_bound && $count < 4} {
+        set buffer [insert_ahead $iterm $delay_master eco_sink_delay_$index]
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            $buffer setLocation $x $y
+        }
+        eco_estimate_nets [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
+        lappend ::eco_clock_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+        incr index
+        incr count
+    }
+    utl::info FLW 1128 [format "eco_clock: %s from %.1f to %.1f ps, %d buffers" $name $before \
+        [clock_pin_arrival $pin core_clk] $count]
+}

@@ -54,6 +54,7 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $::en
 # database that holds the changed tree
 if {$::env(ECO_STEP) eq "0_clock"} {
     source $::env(TOP_FLOW)/eco_clock.tcl
+    eco_legalize $snapshot
     set changed [eco_changed_nets $snapshot]
     utl::info FLW 1107 "eco_repair: clock, [llength $changed] nets changed"
     eco_write_names $::env(ECO_CHANGES_OUT) $changed
