@@ -9,8 +9,12 @@
 Every timing group of a mode gets a when condition on the mode pin, so the
 top's case analysis selects the arcs of its mode. Setup and hold values
 become tables over the input transition, and clocked output arcs tables of
-the measured delay and slew over the load.
+the measured delay and slew over the load. Each clocked output arc is
+written twice, with the latest and with the earliest measured arrival: a
+timing analyser takes the later of two parallel arcs for setup and the
+earlier for hold.
 """
+import copy
 
 import argparse
 import re
@@ -145,6 +149,7 @@ def table(name, template, index, values):
 def read_arcs(path):
     checks = {}
     outputs = {}
+    earliest = {}
     slews = loads = None
     ended = False
     with open(path) as handle:
@@ -160,9 +165,10 @@ def read_arcs(path):
             elif kind == "check" and len(words) == 8:
                 pin, clock, edge, check, data_edge, slew, value = words[1:]
                 checks.setdefault((pin, clock, edge, check), {}).setdefault(data_edge, {})[float(slew)] = float(value)
-            elif kind == "output" and len(words) == 8:
+            elif kind in ("output", "output_min") and len(words) == 8:
                 pin, clock, edge, output_edge, load, delay, slew = words[1:]
-                outputs.setdefault((pin, clock, edge), {}).setdefault(output_edge, {})[float(load)] = (float(delay), float(slew))
+                found = outputs if kind == "output" else earliest
+                found.setdefault((pin, clock, edge), {}).setdefault(output_edge, {})[float(load)] = (float(delay), float(slew))
             elif kind == "end" and len(words) == 1:
                 ended = True
             else:
@@ -171,7 +177,9 @@ def read_arcs(path):
         raise ValueError(f"{path}: the session did not finish (no end line)")
     if slews is None or loads is None:
         raise ValueError(f"{path}: no slew or load row")
-    return slews, loads, checks, outputs
+    if set(outputs) != set(earliest):
+        raise ValueError(f"{path}: clocked outputs measured late and early differ")
+    return slews, loads, checks, (outputs, earliest)
 
 
 # ----------------------------------------------------------------------------
@@ -232,17 +240,14 @@ class Merger:
                 items.append(item)
         timing.items = items
 
-    def edge_group(self, timing, pin, clock, edge, arcs, pin_load):
-        _, loads, _, outputs = arcs
-        measured = outputs.get((pin, clock, edge), {})
-        index = [pin_load + load for load in loads]
+    def edge_tables(self, timing, pin, clock, edge, measured, loads, index, kept):
         items = []
         for item in timing.items:
             if isinstance(item, Group) and item.name in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
                 output_edge = "rise" if "rise" in item.name else "fall"
                 row = measured.get(output_edge)
                 if row is None or len(row) != len(loads):
-                    self.kept.append(f"{pin} {edge}_edge {clock} {output_edge}")
+                    kept.append(f"{pin} {edge}_edge {clock} {output_edge}")
                     items.append(item)
                     continue
                 column = 0 if item.name.startswith("cell") else 1
@@ -251,7 +256,22 @@ class Merger:
                 self.measured += 1
             else:
                 items.append(item)
-        timing.items = items
+        return items
+
+    # The group takes the latest arrivals. Where early arrivals were
+    # measured, a copy with those is returned, to stand beside it.
+    def edge_group(self, timing, pin, clock, edge, arcs, pin_load):
+        _, loads, _, (outputs, earliest) = arcs
+        index = [pin_load + load for load in loads]
+        stock = copy.deepcopy(timing)
+        timing.items = self.edge_tables(timing, pin, clock, edge, outputs.get((pin, clock, edge), {}),
+                                        loads, index, self.kept)
+        if (pin, clock, edge) not in earliest:
+            return None
+        early = copy.deepcopy(stock)
+        early.items = self.edge_tables(early, pin, clock, edge, earliest[(pin, clock, edge)],
+                                       loads, index, self.kept)
+        return early
 
     def mode_timing(self, pin_group, name, arcs, condition):
         load = float(pin_group.attribute("capacitance") or 0)
@@ -263,7 +283,10 @@ class Merger:
                 edge, check = CHECK_TYPES[kind]
                 self.check_group(timing, name, clock, check, edge, arcs)
             elif kind in EDGE_TYPES:
-                self.edge_group(timing, name, clock, EDGE_TYPES[kind], arcs, load)
+                early = self.edge_group(timing, name, clock, EDGE_TYPES[kind], arcs, load)
+                if early is not None:
+                    early.items.insert(0, Attribute("when", f'"{condition}"', False))
+                    groups.append(early)
             timing.items.insert(0, Attribute("when", f'"{condition}"', False))
             groups.append(timing)
         return groups

@@ -185,6 +185,32 @@ foreach load $output_loads {
                 puts $out [format "output %s %s %s %s %s %.4f %.4f" $name {*}$key \
                                $output_edge $load $delay $slew]
             }
+
+            # The earliest arrival under the same load, for hold at the top.
+            # A Liberty arc holds one table, which the top derates early and
+            # late alike, so a view with the latest arrival alone reads hold
+            # on the partition's outputs later than flat timing does (7.1 ps
+            # at FF on u_lane2/mark_num[4] in top run 17).
+            set earliest [dict create]
+            foreach end [find_timing_paths -${output_edge}_to $port -path_delay min \
+                             -group_path_count 1 -endpoint_path_count 20 -unconstrained] {
+                set clock [get_property $end startpoint_clock]
+                if {$clock in {"" NULL}} continue
+                set start [get_property $end startpoint]
+                if {[get_full_name $start] in $input_names} continue
+                set cell [get_property [get_cells -of_objects $start] ref_name]
+                set launch_edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
+                set delay [get_property [lindex [get_property $end points] end] arrival]
+                set key [list [clock_port $clock] $launch_edge]
+                if {![dict exists $earliest $key] || $delay < [dict get $earliest $key]} {
+                    dict set earliest $key $delay
+                }
+            }
+            set slew [get_property $port slew_min_$output_edge]
+            dict for {key delay} $earliest {
+                puts $out [format "output_min %s %s %s %s %s %.4f %.4f" $name {*}$key \
+                               $output_edge $load $delay $slew]
+            }
         }
     }
 }
