@@ -136,6 +136,50 @@ for {set round 0} {$round < 8} {incr round} {
 
 
 # ----------------------------------------------------------------------------
+# Early partition pins
+# ----------------------------------------------------------------------------
+
+# A partition pin that lies well before the latest one widens the skew
+# across both levels from below (release 1.0: u_lane0 at 278.2 ps against
+# 299.0 to 316.2 ps in this session). Delay buffers go ahead of its pin
+# buffer, one at a time, while the pin stays more than half a buffer's delay
+# before the latest pin and inside its share. With this and the step below,
+# the ECO of run 18's routed database gave 84.1 ps of skew across both
+# levels and at most 47.9 ps between the top's sinks and a partition's mean
+# in flat timing (106.9 ps and 71.2 ps after the release's ECO).
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pin_arrivals [dict create]
+foreach lane $lanes {
+    dict set pin_arrivals $lane [clock_pin_arrival [get_pins $lane/core_clk] core_clk]
+}
+set latest_pin [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+set added 0
+foreach lane $lanes {
+    set driver [net_driver [[[$block findInst $lane] findITerm core_clk] getNet]]
+    set input  [$driver findITerm A]
+    set step 16.0
+    set count 0
+    set before [dict get $pin_arrivals $lane]
+    while {$count < 4} {
+        set arrival [clock_pin_arrival [get_pins $lane/core_clk] core_clk]
+        if {$latest_pin - $arrival < $step / 2 || $arrival + $step > $pin_share} {
+            break
+        }
+        set buffer [insert_ahead $input $delay_master [$driver getName]_eco_delay_$added]
+        set nets [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
+        eco_estimate_nets $nets
+        lappend ::eco_clock_nets {*}$nets
+        set step [expr {max(1.0, [clock_pin_arrival [get_pins $lane/core_clk] core_clk] - $arrival)}]
+        incr added
+        incr count
+    }
+    if {$count} {
+        utl::info FLW 1129 [format "eco_clock: %s pin from %.1f to %.1f ps, %d buffers ahead of %s" $lane $before \
+            [clock_pin_arrival [get_pins $lane/core_clk] core_clk] $count [$driver getName]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # The top's early sinks
 # ----------------------------------------------------------------------------
 
@@ -156,7 +200,6 @@ for {set round 0} {$round < 8} {incr round} {
 # than flat timing does, so the margin of 20 ps left 2.5 ps.
 set offset_window [expr {50.0 - $::env(ECO_CLOCK_MARGIN)}]
 set lane_insertion [view_insertion $::env(LANE_VIEWS)/tof_lane_slow.lib]
-set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 set means {}
 foreach lane $lanes {
