@@ -9,7 +9,7 @@ had no part in it, and who worked concrete cases through it to find faults
 that they could show. A second reading of the corrected architecture found
 five more cases (D1 to D5), and the protocol models found five more (P1 to
 P5). Verification of the RTL found one more fault (V1), and the closure of
-both levels six more (C1 to C6). Each finding is
+both levels nine more (C1 to C9). Each finding is
 listed below with its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A cover that has not run is marked
 not yet run.
@@ -18,8 +18,9 @@ The twelve bench runs pass at RTL at commit d0efb25, in ``signoff run --only
 lock,design,bench`` at both levels. Gate-level simulation of the partition's
 synthesized and routed netlists, from three random starts and from all ones,
 passed every run except reset_rx in the partition's first full sign-off run,
-because that run started while the reset_rx case was being extended.
-Gate-level simulation of the top has not yet run.
+because that run started while the reset_rx case was being extended. The
+release run of both levels (Desmodium-TOF Release Notes) ran the bench, coverage,
+mutants and gate-level checks in full at each level.
 
 The protocol models are named by file. ``make model`` runs both, and both
 pass. A model variant is one of the broken variants of ``make model-faults``,
@@ -184,9 +185,9 @@ test argument.
      - Power and IR drop are judged at SS.
      - Sign-off IR check at SS. The routed partition passes at 0.59% on
        VDD and 0.52% on VSS against its 1.0% share (run 12), an estimate
-       because it rests on the SRAMs' typical-only views. At the top the
-       check stops on the locked power table, which names the partition's
-       SRAM as a macro of the top; the top's drop is open.
+       because it rests on the SRAMs' typical-only views. At the top, whose
+       power table counts each partition with its own run's power, the
+       release run reads 0.73% on VDD and 0.72% on VSS, also an estimate.
    * - R13
      - The cell ceilings are twice the estimates, and no goal holds clock
        insertion or skew.
@@ -195,9 +196,11 @@ test argument.
        The size is held by the first-synthesis cell counts and the CORDIC
        sizing rule, and insertion and skew by the project's scripts.
      - First-synthesis cell report: 27,437 cells for the partition, and
-       17,230 for the top by the estimate at 12 CORDIC iterations. The
-       utilization, skew and insertion scripts across both levels have not
-       yet run.
+       17,230 for the top by the estimate at 12 CORDIC iterations. In the
+       release run the partition fills 53.0% of its core by the
+       floorplan check, and ``make clock-targets`` gives 575.9 ps of
+       insertion and 106.9 ps of skew across both levels at SS; the skew
+       is open.
    * - D1
      - A 24-cycle marker limit expires on a legal EOF that the bank drain
        delays, and the late EOF then starts the passes a second time.
@@ -373,4 +376,40 @@ test argument.
      - The ECO repairs hold and slew in each mode in a session of its own
        on the routed database.
      - The sign-off slack check in shift at SS, TT and FF.
-
+   * - C7
+     - The unwrap table SRAM is 8.36 um wide, so the core grid's M5 pitch of
+       5.4 um left it one strap of each supply over its M4 supply bars, and
+       the top read 1.11% of static drop there against its 1.0% share (top
+       run 17).
+     - high
+     - The top's SRAMs have a grid of their own with M5 pairs at a 1.08 um
+       pitch, joined to their bars and to the core grid's M6.
+     - The sign-off ir check of the top in the release run (0.73% on VDD and 0.72% on VSS), and
+       the level figures' sum over both levels.
+   * - C8
+     - A partition view's clocked output arc held the latest arrival only,
+       which the top derates early and late alike, so the top read hold on
+       partition outputs up to 7.1 ps later than flat timing
+       (``u_lane2/mark_num[4]`` to ``mark_num[20]`` at FF: 19.4 ps against
+       12.3 ps, top run 17).
+     - medium
+     - Each clocked output arc is written twice, with the latest and the
+       earliest measured arrival, and the top takes the earlier for hold
+       (commit 9be4023, after release 1.0).
+     - Sign-off timing of top run 17's database on the new views read 12.3
+       ps on that path, as flat timing does. Not yet in a full run from a
+       clean checkout.
+   * - C9
+     - The top's own core_clk sinks at the east end (frame buffer registers
+       and SRAM clock pins) lay early, and one partition pin 21 ps before
+       the others: release 1.0 read 106.9 ps of skew across both levels
+       against 100 ps, and top sinks up to 71.2 ps from a partition's mean
+       against the 50 ps share (top run 18; run 17 had 62.8 ps).
+     - medium
+     - The ECO's clock step delays each top sink that lies too early
+       against the latest partition mean by a buffer ahead of its clock pin,
+       and adds delay ahead of an early partition pin (commits 8e2a8e2 and
+       a1ef040, after release 1.0).
+     - On release 1.0's routed database the clock target check then passed
+       (84.1 ps of skew, 47.9 ps against the share) and sign-off timing
+       passed. Not yet in a full run from a clean checkout.

@@ -19,7 +19,7 @@ it. Figures that rest on the kit's typical-only SRAM views are estimates.
 Placement and pins
 ==================
 
-The block's die is 799.038 x 174.42 um (4.58:1), as the floorplan script
+The block's die is 787.536 x 174.42 um (4.52:1), as the floorplan script
 derives it from the partition's abstract. It is placed with its partitions
 along the chip's lane PHYs. Its pins are placed as in the table below.
 
@@ -101,9 +101,9 @@ timed at the pin, so nothing is subtracted for ``rx_clkN``.
 
 The figures are the late clock arrival at the clock pin of every register and
 SRAM, from the clock's pin edge, in ps, as ``make clock-targets`` reports
-them for the top (top run 17 with its ECO, layout of commit 034f4b8) and
-``make clock-targets-lane`` for the partition alone (partition run 15,
-layout of commit b5fca12).
+them for the top and ``make clock-targets-lane`` for the partition alone,
+in the release run (top run 18 with its ECO and partition run 16, commit
+e6972e2).
 
 .. list-table::
    :header-rows: 1
@@ -121,29 +121,29 @@ layout of commit b5fca12).
    * - ``core_clk`` (func)
      - top registers
      - 3,050
-     - 484.2
-     - 575.7
-     - 540.7
-     - 308.5
-     - 348.9
-     - 327.5
+     - 469.0
+     - 575.9
+     - 538.2
+     - 305.1
+     - 344.8
+     - 324.6
    * - ``core_clk`` (func)
      - ``u_lane0`` to ``u_lane3`` registers
      - 4 x 2,454
-     - 514.1
-     - 564.7
-     - 531.5 to 547.0
-     - 325.3
-     - 374.2
-     - 336.7 to 349.7
+     - 498.7
+     - 558.0
+     - 516.1 to 540.2
+     - 321.6
+     - 368.6
+     - 333.1 to 344.2
    * - ``core_clk`` (func)
      - first cells behind each partition's ``core_clk`` pin
      - 4
-     - 306.2
-     - 321.5
+     - 290.9
+     - 314.5
      -
-     - 200.3
-     - 213.5
+     - 196.7
+     - 208.0
      -
    * - ``rx_clkN`` (func)
      - lane N registers
@@ -157,32 +157,33 @@ layout of commit b5fca12).
    * - ``pclk`` (func)
      - APB registers
      - 132
-     - 140.5
-     - 150.2
-     - 145.2
-     - 76.5
-     - 87.0
-     - 81.7
+     - 139.8
+     - 144.6
+     - 141.2
+     - 78.2
+     - 82.5
+     - 79.6
    * - ``scan_clk`` (shift)
      - top registers
      - 3,182
-     - 750.6
-     - 854.3
-     - 816.6
-     - 476.3
-     - 522.3
-     - 500.1
+     - 770.2
+     - 877.1
+     - 837.1
+     - 492.1
+     - 531.8
+     - 511.1
    * - ``scan_clk`` (shift)
      - ``u_lane0`` to ``u_lane3`` registers
      - 4 x 3,783
-     - 792.7
-     - 892.2
-     - 813.3 to 828.8
-     - 498.7
-     - 574.7
-     - 511.2 to 524.3
+     - 799.9
+     - 913.6
+     - 820.7 to 844.8
+     - 508.6
+     - 589.7
+     - 521.2 to 532.3
    * - ``tof_lane`` ``core_clk`` (func)
-     - partition alone, from its pin
+     - partition alone, from the clock's edge at its port (62.6 ps at SS
+       and 32.3 ps at FF of it at the cells the port drives)
      - 2,454
      - 279.3
      - 314.5
@@ -191,7 +192,7 @@ layout of commit b5fca12).
      - 194.4
      - 170.0
    * - ``tof_lane`` ``rx_clk`` (func)
-     - partition alone, from its pin
+     - partition alone, from the clock's edge at its port
      - 1,329
      - 177.0
      - 193.3
@@ -201,14 +202,15 @@ layout of commit b5fca12).
      - 108.1
 
 The arrivals include the SRAM clock pins (3 at the top and 8 in each
-partition). The core_clk skew across both levels is 91.5 ps at SS against
-the specification's 100 ps and 65.7 ps at FF, and the insertion is 575.7 ps
-at SS against 600 ps. The rx_clk skew is 16.3 ps at SS against 80 ps.
+partition). The core_clk skew across both levels is 106.9 ps at SS against
+the specification's 100 ps (open, section `Open items`_) and 63.5 ps at FF,
+and the insertion is 575.9 ps at SS against 600 ps. The rx_clk skew is 16.3
+ps at SS against 80 ps.
 
 The clock tree path figures in the hand-off Liberty views are not the ones
-to subtract. The top's views give about 0.18 ps on every ``rx_clkN``, where
-the tree takes about 180 ps, and a minimum core_clk tree path above the
-maximum (412.8 and 307.9 ps at SS).
+to subtract. In the release's slow view, every ``rx_clkN`` has a tree path
+of 0.24 ps, where the tree takes about 180 ps, and core_clk has 413.8 and
+532.1 ps, where the registers' mean arrival is 538.2 ps.
 
 Port budgets
 ============
@@ -404,15 +406,16 @@ views and are therefore estimates.
    * - ``tof_lane``
      - 0.54%
      - 0.39%
-     - partition run 15, at SS
+     - partition run 16 (release 1.0), at SS
    * - ``desmodium_tof``
-     - 1.11%
-     - 1.09%
-     - top run 17 with its ECO, at SS, at the unwrap table (open)
+     - 0.73%
+     - 0.72%
+     - top run 18 with its ECO (release 1.0), at SS, at clock buffers in
+       the strip
    * - Sum over both levels
-     - 1.65%
-     - 1.48%
-     - ``make level-figures``, against 2%
+     - 1.27%
+     - 1.11%
+     - ``make level-figures``, release 1.0, against 2%
 
 M7 reservation
 ==============
@@ -428,7 +431,7 @@ every layer below are the block's own. The rule is given in the section
 The top's LEF abstract obstructs M1 to M6 in full and M7 only where the
 top's own shapes are. ``make top-m7-check`` reads the abstract, widens every
 M7 shape by the M7 spacing of 32 nm and counts a reserved track as free when
-a minimum-width (32 nm) wire on it touches no shape. In top run 17 all 4,113
+a minimum-width (32 nm) wire on it touches no shape. In top run 18 all 4,113
 reserved tracks of the 12,305 are free, where a third needs 4,102. The chip
 must route on the reserved tracks at the minimum width, since wider wires
 are not covered by the count.
@@ -442,7 +445,7 @@ Chains
 The block has 20 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Bits
 [4N+3:4N] run through partition N and bits [19:16] through the top. The
 chains are listed below, with their lengths as the scan shift simulation
-traced them in the routed netlists of top run 17 and partition run 15. Each
+traced them in the routed netlists of release 1.0 (top run 18, partition run 16). Each
 chain holds the registers of one functional clock.
 
 .. list-table::
@@ -481,19 +484,19 @@ chain holds the registers of one functional clock.
      - 128
    * - 17
      - top, core domain
-     - 969
+     - 914
      - 0
-     - 969
+     - 914
    * - 18
      - top, core domain
-     - 884
+     - 1,182
      - 0
-     - 884
+     - 1,182
    * - 19
      - top, core domain
-     - 1,190
+     - 947
      - 0
-     - 1,190
+     - 947
 
 The chains hold 18,263 flops in all, and the longest takes 1,223 shift
 cycles. Chain 4N begins on the 40 falling-edge lane capture flops, so it
@@ -516,8 +519,8 @@ branch of the trunk. The partitions have no test clock pin.
 The tester drives every data input and strobes every output on
 ``scan_clk``. An input changes between 1 ns and 4 ns after the rising edge,
 and every output is valid 4 ns before the next rising edge. Both count from
-the mean arrival of ``scan_clk`` at the top's registers (816.6 ps after the
-pin edge at SS in top run 17). In functional mode both controls are 0.
+the mean arrival of ``scan_clk`` at the top's registers (837.1 ps after the
+pin edge at SS in top run 18). In functional mode both controls are 0.
 
 Only shift is constrained. No mode times the capture cycle (``scan_en`` = 0
 with ``scan_clk`` running), so a capture at speed is not covered.
@@ -636,9 +639,9 @@ The fragment is checked as listed below.
      - Reads the fragment in OpenSTA at chip level, with the top's Liberty
        view of each corner as one cell whose lane pins the chip's ports
        drive, and fails unless all 160 lane pins are timed for setup and
-       hold with slack. On the views of top run 17 with its ECO the worst setup
-       slack over the three corners is 127.3 ps and the worst hold slack
-       2,029.4 ps. ``make phy-view-load-negative`` shows it
+       hold with slack. On the views of release 1.0 (top run 18 with its ECO)
+       the worst setup slack over the three corners is 127.3 ps and the
+       worst hold slack 2,029.6 ps. ``make phy-view-load-negative`` shows it
        failing on data valid at 2.0 ns.
 
 The fragment's single waveform covers hold only at 45%. At 55% the hold
@@ -683,7 +686,8 @@ listed below.
    * - GDS
      - ``6_final.gds``
      - The sign-off ``drc`` and ``lvs`` checks at each level. The top's GDS
-       holds the partition's, and its DRC ran on 288 of 1,440 windows.
+       holds the partition's, and its DRC in release 1.0 ran on 285 of 1,422
+       windows.
    * - LEF
      - ``tof_lane.lef``, ``desmodium_tof.lef``
      - The partition's abstract is checked by the top's sign-off ``macros``
@@ -696,7 +700,12 @@ listed below.
        ``<level>_fast.lib`` (SS, TT and FF)
      - The partition's views are used by the top's flow and sign-off timing
        and compared by the top's ``macros`` check. The top's views are read by
-       ``make phy-view-load`` at their lane pins only.
+       ``make phy-view-load`` at their lane pins only. Each view is written
+       one corner per session, from the SDC without its driving cells. In
+       release 1.0 a clocked output arc holds the latest measured arrival
+       only, which reads hold on the partition's outputs up to 7.1 ps later
+       than flat timing; from commit 9be4023 each such arc is written with
+       the latest and with the earliest arrival.
    * - Netlist
      - ``6_final.v``
      - The sign-off ``equiv`` and ``gatesim`` checks at each level (the top
@@ -727,8 +736,8 @@ and it reports nothing to judge at both levels.
 Open items
 ==========
 
-The items below are open, as ``signoff/pending`` lists them for top run 17
-with its ECO (layout of commit 034f4b8) and partition run 15 (b5fca12).
+The items below are open at release 1.0 (top run 18 with its ECO and
+partition run 16, commit e6972e2), as ``signoff/pending`` lists them.
 
 .. list-table::
    :header-rows: 1
@@ -736,17 +745,14 @@ with its ECO (layout of commit 034f4b8) and partition run 15 (b5fca12).
 
    * - Item
      - Figure and cause
-   * - Top static drop
-     - 1.11% on VDD and 1.09% on VSS at SS against the top's 1.0% share,
-       both at the unwrap table SRAM, which draws its current through the
-       one or two M5 straps that cross its M4 supply bars. The sum over both
-       levels (1.65% and 1.48%) is within the 2% per rail.
-   * - Clock shares
-     - The top's own core_clk sinks spread over 91.5 ps, so they lie up to
-       62.8 ps from a partition's mean sink arrival against the 50 ps share,
-       and the partition alone reads 314.5 ps of insertion against the
-       270 ps share (243 to 253 ps inside the top). The skew across both
-       levels (91.5 ps) and the insertion (575.7 ps) meet their targets.
+   * - core_clk skew across both levels
+     - 106.9 ps at SS against 100 ps. The top's own sinks spread from
+       469.0 ps (frame buffer registers and SRAM clock pins at the east end)
+       to 575.9 ps, and ``u_lane0``'s pin lies 21 ps before the other
+       partitions' pins. The insertion (575.9 ps) meets its target.
+   * - Clock share between the levels
+     - The top's sinks lie up to 71.2 ps from a partition's mean sink
+       arrival against the 50 ps share, from the same early top sinks.
    * - Capture mode
      - No mode times the capture cycle, so a capture at speed is not
        covered.

@@ -25,6 +25,7 @@ tof_lane       12   GDS, sign-off run   +6.9    0       +10.9  0         0    38
 tof_lane       13   route, stopped      ..      ..      ..     ..        ..   ..      b5fca12  tof_lane_outline.rst
 tof_lane       14   place, stopped      ..      ..      ..     ..        ..   ..      b5fca12  tof_lane_outline.rst
 tof_lane       15   GDS, sign-off PASS  +23.0   0       +11.4  0         0    3841.4  b5fca12  tof_lane_outline.rst
+tof_lane       16   GDS, sign-off PASS  +23.0   0       +11.4  0         0    3841.4  e6972e2  release_1_0.rst
 desmodium_tof  1    detailed place      -134.9  -768.3  +5.5   ..        ..   ..      c408cdb  desmodium_tof_placement.rst
 desmodium_tof  2    detailed place      +10.3   0       +6.5   ..        ..   ..      ef3ffe8  desmodium_tof_placement.rst
 desmodium_tof  4    detailed place      +8.1    0       -0.8   0         ..   2843    ac52ebb  desmodium_tof_placement.rst
@@ -41,6 +42,7 @@ desmodium_tof  14   route, stopped      ..      ..      ..     ..        ..   ..
 desmodium_tof  15   GDS, sign-off run   +7.6    0       -24.7  0         0    3216.8  1ff0561  desmodium_tof_clock_tree.rst
 desmodium_tof  16   GDS, partial run    +10.0   0       -26.0  0         ..   3207.7  b5fca12  desmodium_tof_closure.rst
 desmodium_tof  17   ECO, sign-off OPEN  +4.6    0       +6.3   0         0    3211.2  034f4b8  desmodium_tof_closure.rst
+desmodium_tof  18   ECO, sign-off PASS  +4.3    0       +4.9   0         0    3207.0  e6972e2  release_1_0.rst
 =============  ===  ==================  ======  ======  =====  ========  ===  ======  =======  ===========================
 
 Run 9's slack is the sign-off command's figure in the functional mode. Its
@@ -58,3 +60,7 @@ full. Top run 17's row gives the sign-off figures of its ECO's result (ECO
 scripts of 7b244be); the routed database before the ECO read -6.3 ps of
 setup and -26.7 ps of hold. Partition runs 13 and 14 were stopped on
 purpose, and their records say why.
+
+Partition run 16 and top run 18 are release 1.0: one ``make -k signoff``
+from a clean clone of commit e6972e2. Partition run 16 repeats run 15
+exactly. Top run 18's row gives the sign-off figures of its ECO's result.

@@ -92,7 +92,9 @@ removed and built again by that script in a scratch session, read in
 
 Over the SRAM the grid then has 11 M5 shapes, 529 V4 cuts and 72 V5 cuts.
 The rebuilt grid crosses the routed signal wires, so that figure is for the
-grid alone; the release run below builds it before placement.
+grid alone. Release 1.0 (top run 18) built the grid before placement and
+read 0.73% on VDD and 0.72% on VSS, both at clock buffers in the strip
+(record "Release 1.0: both levels from a clean checkout").
 
 Hold in both modes
 ==================

@@ -15,87 +15,85 @@ on one test clock.
 
 ![desmodium_tof routed at 943 ps](runs/desmodium_tof_routed.png)
 
-The routed top (run 17 with its ECO, of
-[runs/desmodium_tof_closure.rst](runs/desmodium_tof_closure.rst)):
-the four `tof_lane` partitions along the south edge, the strip of the top's
-own logic above them, and the two frame buffers upright at the east end.
-The routed partition of run 15 is `runs/tof_lane_routed.png`, with its
-record in [runs/tof_lane_outline.rst](runs/tof_lane_outline.rst). The placed
-top and partition are pictured in
-[runs/desmodium_tof_placement.rst](runs/desmodium_tof_placement.rst) and
-[runs/tof_lane_placement.rst](runs/tof_lane_placement.rst).
+The routed top of release 1.0 (top run 18 with its ECO, record
+[runs/release_1_0.rst](runs/release_1_0.rst)): the four `tof_lane`
+partitions along the south edge, the strip of the top's own logic above
+them, and the two frame buffers upright at the east end. The routed
+partition is `runs/tof_lane_routed.png` (run 15, which run 16 repeats
+exactly), with its record in [runs/tof_lane_outline.rst](runs/tof_lane_outline.rst).
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is open on
-one check. Both levels are built at full size from the current RTL to GDS
-on the outline that the specification's 53% utilization gives, with scan
-chains, designed clock trees and, at the top, a scripted ECO stage on the
-routed database.
+**Release 1.0** is commit e6972e2 (tag `release-1.0`), described in
+[doc/release.rst](doc/release.rst). One `make -k signoff` from a clean clone
+of it, start to end on 8 threads (3 h 04 min), gave:
 
-* `tof_lane` (run 15, layout of commit b5fca12; full run with `--record`
-  at 8a06f70): **SIGNOFF PASS**, 28 checks passed. Setup +23.0 ps and
-  hold +11.4 ps in both modes at SS, TT and FF, static drop 0.54%, 26 of
-  30 mutants caught, die 18,510 um2 (53.0% utilization).
-* `desmodium_tof` (run 17, layout of 034f4b8, with the ECO of 7b244be):
-  **SIGNOFF OPEN** on the static IR drop alone, 1.11% on VDD and 1.09% on
-  VSS at the unwrap table SRAM against 1.0%. Setup (+4.6 ps in function at
-  SS), hold (+6.3 ps worst, shift at FF), slew, clock-pin slew, crossings,
-  equivalence, gate-level runs, power and the levels check pass. The
-  figures are in the top's closure record and `runs/signoff.csv`.
+* `tof_lane` (partition run 16): **SIGNOFF PASS**, 27 checks passed.
+  Setup +23.0 ps, hold +11.4 ps, static drop 0.54%, 26 of 30 mutants
+  caught, die 18,510 um2 at 53.0% utilization.
+* `desmodium_tof` (top run 18 with its ECO): **SIGNOFF PASS**, 28 checks
+  passed. Setup +4.3 ps, hold +4.9 ps, static drop 0.73% (VDD) and 0.72%
+  (VSS), DRC and LVS clean, die 137,362 um2.
+* The project's own checks pass except the clock targets across both
+  levels: the core_clk skew is 106.9 ps against 100 ps, and the top's own
+  sinks lie up to 71.2 ps from a partition's mean sink arrival against the
+  50 ps share. Insertion (575.9 ps) and every other clock figure pass.
 
-The project's own checks are listed in the table below. Flat timing across
-both levels, the scan shift through every chain, the four-state runs, the
-Gray pointers, the M7 count and the summed static drop pass. The clock
-targets across both levels (skew 91.5 ps, insertion 575.7 ps) pass, and two
-of their shares are open in `signoff/pending`.
+The design is therefore **not signed off**: it is signed off only when one
+such run gives SIGNOFF PASS at every level and every one of the project's
+own checks passes, and the clock target check fails. The miss stands in
+`signoff/pending` with its figures, its cause and the attempts made.
+
+After the release, two commits added steps to the ECO's clock balance and
+one gave the partition views an early arc for each clocked output (see the
+release notes). On the release's own routed database, the ECO with both
+clock steps brought the skew across both levels to 84.1 ps and the top's
+sinks within 47.9 ps of every partition mean, so the clock target check
+passed, and the sign-off timing checks passed (setup +3.9 ps, hold +4.6
+ps). That is not a clean run: the other checks were not run on that
+database, and no full `make -k signoff` of a later commit has been run.
 
 RTL freeze is declared at commit 3fa47cc: the RTL of both levels is frozen
 as it stands there, and a change after it needs a reason from a report, a
 review or a failing test, named in its commit.
 
-Every figure below names the run and commit that produced it. Figures that
-rest on the kit's typical-only SRAM views are estimates.
+Every figure below comes from the release run (partition run 16, top run
+18, commit e6972e2) unless its row names another run. Figures that rest on
+the kit's typical-only SRAM views are estimates.
 
 | Target (specification) | Level | Measured | Source |
 |---|---|---|---|
-| Setup and hold, both modes, SS/TT/FF, routed | tof_lane | all met: func SS setup +23.0 ps, hold +11.4 ps (worst), shift SS setup +480 ps | run 15, b5fca12 |
-| Setup and hold, both modes, SS/TT/FF, routed | desmodium_tof | all met: func SS setup +4.6 ps, hold +6.3 ps (shift FF, worst), shift SS setup +421 ps | run 17 with ECO, 034f4b8 / 7b244be |
-| DRC, LVS, routing, crossings, equivalence, RTL match | both | PASS | partition run 15; top run 17 with ECO |
-| Gate-level runs of synthesized and final netlists, all ones and random starts | both | PASS (the top with the partition's routed netlist inside) | partition run 15; top run 17 with ECO |
-| Slew, capacitance, clock-pin slew (60 ps at TT) | both | PASS; worst clock pin 24.6 ps (partition), 49.6 ps (top) at TT | partition run 15; top run 17 with ECO |
-| Flat timing across both levels (own script) | both | PASS in both modes at SS and FF: func SS setup +2.9 ps (level-wise +4.6 ps), shift FF hold +6.3 ps (equal), inside the partitions as alone | top run 17 with ECO, `make flat-timing` |
-| core_clk insertion 600 ps, skew 100 ps across both levels (own script) | both | 575.7 ps, 91.5 ps at SS; FF 65.7 ps; partition pins 306.2 to 321.5 ps (330 ps share). Open: the top's sinks lie up to 62.8 ps from a partition's mean (50 ps share), and the partition alone reads 314.5 ps inside (270 ps share; 243 to 253 ps inside the top) | top run 17 with ECO, `make clock-targets` |
-| rx_clk insertion 350 ps, skew 80 ps (own script) | tof_lane | 196.2 ps, 16.3 ps at SS | top run 17 with ECO, `make clock-targets` |
-| Gray pointers 600 ps, spread under 200 ps (own script) | tof_lane | 153.5 ps, 49.0 ps at SS | run 15, `make gray-targets` |
-| Scan shift through every chain (own script) | both | 4 of 4 chains (3,773 flops) and 20 of 20 chains (18,263 flops) pass | partition run 15; top run 17 with ECO, `make scan-shift-lane scan-shift-top` |
-| No control output unknown after reset (own script, Icarus) | both | PASS on both RTLs and the partition's routed netlist | `make four-state`, 04dc3b1 |
-| Static IR drop, 1.0% share per level | tof_lane | 0.54% at SS | run 15 |
-| Static IR drop, 1.0% share per level | desmodium_tof | 1.11% (VDD), 1.09% (VSS) at SS at the unwrap table (open); partitions under 1% | run 17 with ECO |
-| Static IR drop, 2% per rail over both levels (own script) | both | VDD 1.65%, VSS 1.48% (partition 0.54% and 0.39%, top 1.11% and 1.09%) | `make level-figures` |
-| Power | both | 50.82 mW per partition, 230.1 mW for the top with four partitions (estimate: typical-only SRAM views) | partition run 15; top run 17 with ECO |
-| M7: a third of the tracks free for the chip | desmodium_tof | 4,113 of 4,113 reserved tracks free in the routed abstract, of 12,305 (a third is 4,102) | run 17 with ECO, `make top-m7-check` |
-| Cells, estimate 24,000 (ceiling 48,000) | tof_lane | 26,299 at synthesis, 28,027 routed | run 15 |
-| Cells, estimate 17,000 (ceiling 34,000) | desmodium_tof | 19,230 at synthesis, 22,950 routed | run 17 with ECO |
-| SLVT at most 25% of cells | both | 0% (partition), 17.93% (top), 3.05% over both levels | `make level-figures`, run 17 |
-| Utilization 53% in partitions | tof_lane | 53.0% routed | run 15 |
-| Die area at most 18,550 and 137,500 um2 | both | 18,510 um2 and 137,362 um2 | partition run 15; top run 17 |
-| Outline 1.6:1 and 4.5:1, channels at most 12 um | both | tof_lane 173.124 x 106.92 um (1.62:1), core 170.964 x 104.76 um; top 787.536 x 174.42 um (4.52:1); channels 10.044 and 11.926 um | runs 15 and 17 |
-| updates_per_cycle >= 1.86 | both | 1.8839 | signoff bench, partition run 15 |
-| hot_bank_updates_per_cycle >= 0.46 | both | 0.4712 | signoff bench, partition run 15 |
-| pass_cycles_per_pixel <= 2.05 | both | 2.0127 | signoff bench, partition run 15 |
-| Bench, 12 runs under 40 s | both | PASS | signoff bench, both levels' full runs |
-| Coverage 90% lines and branches | both | PASS (partition lines 100%, branches 99.5%) | signoff coverage, both levels' full runs |
-| Mutants 26 of 30 and 14 of 20 | desmodium_tof | PASS (93.3%, control 90%) | signoff mutants, run 17 |
-| Mutants 26 of 30 and 14 of 20 | tof_lane | PASS, 26 of 30 (86.7%) and 20 of 20; four survivors listed in the partition's outline record | signoff mutants, run 15 |
-| Four lanes at +/-200 ppm and 16 ns of skew, aligned markers, no buffer overflow | both | PASS on the RTL and on both levels' routed netlists: 6 of 6 marker groups released together, fill 0 to 6 words, marker skew 17 cycles | `make skew-ppm-rtl skew-ppm-netlist`, runs/skew_ppm.rst |
+| Setup and hold, both modes, SS/TT/FF, routed | tof_lane | all met: func SS setup +23.0 ps, hold +11.4 ps (worst, shift FF), shift SS setup +479.9 ps | sign-off, run 16 |
+| Setup and hold, both modes, SS/TT/FF, routed | desmodium_tof | all met: func SS setup +4.3 ps, hold +4.9 ps (worst, FF in both modes), shift SS setup +423.9 ps | sign-off, run 18 with ECO |
+| DRC, LVS, routing, crossings, equivalence, RTL match | both | PASS | sign-off, runs 16 and 18 |
+| Gate-level runs of synthesized and final netlists, all ones and random starts | both | PASS (the top with the partition's routed netlist inside) | sign-off, runs 16 and 18 |
+| Slew, capacitance, clock-pin slew (60 ps at TT) | both | PASS; worst clock pin 24.6 ps (partition), 42.8 ps (top) at TT; worst slew 299.6 ps at SS (top, 320 ps) | sign-off, runs 16 and 18 |
+| Flat timing across both levels (own script) | both | PASS in both modes at SS and FF: func SS setup +4.4 ps (level-wise +4.3 ps), FF hold +4.9 ps (equal) | `make flat-timing`, run 18 |
+| core_clk insertion 600 ps, skew 100 ps across both levels (own script) | both | insertion 575.9 ps; **skew 106.9 ps (miss)**; FF skew 63.5 ps; partition pins 290.9 to 314.5 ps (330 ps share); inside each partition 243.0 to 243.5 ps, alone 251.9 ps (270 ps share); **top sinks up to 71.2 ps from a partition's mean (50 ps share, miss)** | `make clock-targets`, run 18 |
+| rx_clk insertion 350 ps, skew 80 ps (own script) | tof_lane | 196.2 ps, 16.3 ps at SS | `make clock-targets`, run 18 |
+| Gray pointers 600 ps, spread under 200 ps (own script) | tof_lane | 153.5 ps, 49.0 ps at SS | `make gray-targets`, run 16 |
+| Scan shift through every chain (own script) | both | 4 of 4 chains (3,773 flops) and 20 of 20 chains (18,263 flops) pass | `make scan-shift-lane scan-shift-top`, runs 16 and 18 |
+| No control output unknown after reset (own script, Icarus) | both | PASS on both RTLs and the partition's routed netlist | `make four-state`, release run |
+| Static IR drop, 1.0% share per level | tof_lane | 0.54% (VDD), 0.39% (VSS) at SS | sign-off, run 16 |
+| Static IR drop, 1.0% share per level | desmodium_tof | 0.73% (VDD), 0.72% (VSS) at SS | sign-off, run 18 |
+| Static IR drop, 2% per rail over both levels (own script) | both | VDD 1.27%, VSS 1.11% | `make level-figures`, release run |
+| Power | both | 50.82 mW per partition, 230.01 mW for the top with four partitions (estimate: typical-only SRAM views) | sign-off, runs 16 and 18 |
+| M7: a third of the tracks free for the chip | desmodium_tof | 4,113 of 4,113 reserved tracks free in the routed abstract, of 12,305 (a third is 4,102) | `make top-m7-check`, run 18 |
+| Cells, estimate 24,000 (ceiling 48,000) | tof_lane | 26,299 at synthesis, 28,027 routed | sign-off, run 16 |
+| Cells, estimate 17,000 (ceiling 34,000) | desmodium_tof | 19,230 at synthesis, 22,896 routed | sign-off, run 18 |
+| SLVT at most 25% of cells | both | 0% (partition), 17.95% (top), 3.04% over both levels | `make level-figures`, release run |
+| Utilization 53% in partitions | tof_lane | 53.0% routed | sign-off, run 16 |
+| Die area at most 18,550 and 137,500 um2 | both | 18,510 um2 and 137,362 um2 | sign-off goals, runs 16 and 18 |
+| Outline 1.6:1 and 4.5:1, channels at most 12 um | both | tof_lane 173.124 x 106.92 um (1.62:1), core 170.964 x 104.76 um; top 787.536 x 174.42 um (4.52:1); channels 10.044 and 11.926 um | runs 16 and 18 |
+| updates_per_cycle >= 1.86 | both | 1.8839 | sign-off bench, release run |
+| hot_bank_updates_per_cycle >= 0.46 | both | 0.4712 | sign-off bench, release run |
+| pass_cycles_per_pixel <= 2.05 | both | 2.0127 | sign-off bench, release run |
+| Bench, 12 runs under 40 s | both | PASS | sign-off bench, release run |
+| Coverage 90% lines and branches | both | PASS: partition 100% and 99.5%, top 99.9% and 99.1% | sign-off coverage, release run |
+| Mutants 26 of 30 and 14 of 20 | desmodium_tof | PASS (93.3%, control 90%) | sign-off mutants, run 18 |
+| Mutants 26 of 30 and 14 of 20 | tof_lane | PASS, 26 of 30 (86.7%) and 20 of 20; four survivors listed in the partition's outline record | sign-off mutants, run 16 |
+| Four lanes at +/-200 ppm and 16 ns of skew, aligned markers, no buffer overflow | both | PASS on the RTL (release run): 6 of 6 marker groups released together, fill 0 to 6 words, marker skew 17 cycles; PASS on the routed netlists of partition run 15 and top run 17 | `make skew-ppm-rtl`, release run; `make skew-ppm-netlist`, runs/skew_ppm.rst |
 | Protocol models | both | deskew.m 479,596 states, bank.m 830,500 states, no error | make model, 1caae18 (formal/README.rst) |
-
-Partition run 15 is the layout of commit b5fca12, judged in full at 8a06f70.
-Top run 17 is the layout of commit 034f4b8 with the ECO of 7b244be, judged
-in full at 134f084; its own checks ran on the ECO's result as regenerated
-from that run's copy of the database (see the top's closure record). Open:
-the top's static drop and two clock shares, as `signoff/pending` gives them.
 
 ## Tools
 
@@ -123,7 +121,7 @@ minutes on 4 threads, most of it in the two mutant checks.
 | `make lane-final`, `make top-final` | a level's flow to GDS (the top needs the partition's views) |
 | `make top-eco` | the top's ECO stage on its routed database: partition clock pins balanced on the extraction, then hold, slew, load and setup repaired one mode per session, routed incrementally; its result is the top's signed layout |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) in `build/views/` |
-| `make -k signoff` | every level from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their bad-input targets |
+| `make -k signoff` | every level from a clean checkout to GDS, `signoff run` at each level (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), and the project's own checks with their bad-input targets |
 | `make own-checks` | scan shift, four-state, flat timing, clock, Gray pointer and level checks on the routed databases |
 | `make own-negative` | each own check run on a bad input, passing only when the check fails |
 | `make skew-ppm-rtl`, `make skew-ppm-netlist` | the four-lane +/-200 ppm run with 16 ns of skew, self-checking, on the RTL or on both levels' routed netlists (`make skew-ppm-negative` shows it failing on three broken RTL copies) |
@@ -132,10 +130,9 @@ minutes on 4 threads, most of it in the two mutant checks.
 | `make model` | the Murphi protocol models |
 | `python3 model/gen_cases.py --out tests/cases` | regenerate the test cases |
 
-The flow runs of this pass used 8 threads (`NUM_CORES`) and the top's ECO
-6; `make` defaults to 4, and a run repeats exactly only at the same count.
-A clean `make -k signoff` from start to end has not been run on these
-commits: the figures above come from the runs named beside them.
+The release run used 8 threads (`NUM_CORES`) throughout; `make` defaults to
+4, and a run repeats exactly only at the same count. The Makefile runs its
+targets one at a time, even under `-j`.
 
 ## Contents
 
