@@ -34,24 +34,24 @@ Sign-off
 Both levels give **SIGNOFF PASS**. The figures are in ``runs/signoff.csv``,
 written by this run.
 
-==================================  ==================  ==================
-Figure                              tof_lane (run 16)   desmodium_tof (18)
-==================================  ==================  ==================
-Verdict                             PASS, 27 checks     PASS, 28 checks
-Setup, func SS                      +23.0 ps            +4.3 ps
-Hold, worst of both modes           +11.4 ps (shift FF) +4.9 ps (FF)
-Setup, shift SS                     +479.9 ps           +423.9 ps
-Slew, worst at SS (limit 320 ps)    ..                  299.6 ps
-Clock-pin slew at TT                24.6 ps             42.8 ps
-Static drop VDD / VSS               0.54% / 0.39%       0.73% / 0.72%
-Power (estimate)                    50.82 mW            230.01 mW
-DRC violations                      0                   0
-Placed cells                        28,027              22,896
-Utilization                         53.0%               62.5%
-Die                                 18,510 um2          137,362 um2
-Mutants caught                      86.7% (26 of 30)    93.3%, control 90%
-Lines / branches covered            100% / 99.5%        99.9% / 99.1%
-==================================  ==================  ==================
+==================================  ======================  ======================
+Figure                              tof_lane (run 16)       desmodium_tof (18)
+==================================  ======================  ======================
+Verdict                             PASS, 27 checks         PASS, 28 checks
+Setup, func SS                      +23.0 ps                +4.3 ps
+Hold, worst of both modes           +11.4 ps (shift FF)     +4.9 ps (FF)
+Setup, shift SS                     +479.9 ps               +423.9 ps
+Slew, worst at SS (limit 320 ps)    ..                      299.6 ps
+Clock-pin slew at TT                24.6 ps                 42.8 ps
+Static drop VDD / VSS               0.54% / 0.39%           0.73% / 0.72%
+Power (estimate)                    50.82 mW                230.01 mW
+DRC violations                      0                       0
+Placed cells                        28,027                  22,896
+Utilization                         53.0%                   62.5%
+Die                                 18,510 um2              137,362 um2
+Mutants caught                      86.7% (26 of 30)        93.3%, control 90%
+Lines / branches covered            100% / 99.5%            99.9% / 99.1%
+==================================  ======================  ======================
 
 The checks not counted are N/A with their reasons: ``lock`` (the clone has
 no locked copy beside it), ``frozen``, ``antenna`` (the kit has no antenna
