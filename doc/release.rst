@@ -91,7 +91,11 @@ chains, the four-state runs, flat timing in both modes at SS and FF (function
 setup +4.4 ps, hold +4.9 ps), the Gray pointers, the level figures (summed
 static drop 1.27% and 1.11%, SLVT 3.04%), the M7 count (4,113 of 4,113
 reserved tracks free), the +/-200 ppm run on the RTL and the PHY view's
-checks pass, and each of the 18 bad-input targets fails as it should. The
+checks pass, and each of the 18 bad-input targets fails as it should.
+After the run, ``make skew-ppm-netlist`` in the same clone passed on the
+release's routed netlists (top run 18 with partition run 16 in every lane):
+6 of 6 marker groups together, fill 0 to 6 words, 17 cycles of marker skew,
+1,562 s of simulation. The
 clock target check fails (section `Open at the release`_).
 
 Open at the release
@@ -114,9 +118,6 @@ Open at the release
    * - Capture mode
      - No mode times the capture cycle, so a capture at speed is not
        covered.
-   * - +/-200 ppm run on the release's netlists
-     - ``make skew-ppm-netlist`` ran on the netlists of partition run 15
-       (which run 16 repeats) and top run 17, not on top run 18's.
 
 The figures that rest on the SRAMs' typical-only views (power, static drop
 and the SRAM paths' timing) are estimates.

@@ -31,6 +31,13 @@ same figures as the RTL run::
 The SKP counts (45, 43, 47 and 48) and the fill of every lane (0 to 4, 0
 to 6, 0 to 2 and 0 to 3 words) equal the RTL run's.
 
+For release 1.0 the RTL run ran inside ``make -k signoff`` on commit
+e6972e2, and ``make skew-ppm-netlist SKEW_PPM_JOBS=4`` ran after it in the
+same clone, on top run 18's signed netlist with partition run 16's routed
+netlist in every lane. Both ended in ``BENCH PASS`` with the figures above
+(6 marker groups, the same SKP counts and fills, 17 cycles of marker skew);
+the netlist run took 2,252 s, 1,562 s of it in simulation.
+
 Not checked
 ===========
 

@@ -92,7 +92,7 @@ the kit's typical-only SRAM views are estimates.
 | Coverage 90% lines and branches | both | PASS: partition 100% and 99.5%, top 99.9% and 99.1% | sign-off coverage, release run |
 | Mutants 26 of 30 and 14 of 20 | desmodium_tof | PASS (93.3%, control 90%) | sign-off mutants, run 18 |
 | Mutants 26 of 30 and 14 of 20 | tof_lane | PASS, 26 of 30 (86.7%) and 20 of 20; four survivors listed in the partition's outline record | sign-off mutants, run 16 |
-| Four lanes at +/-200 ppm and 16 ns of skew, aligned markers, no buffer overflow | both | PASS on the RTL (release run): 6 of 6 marker groups released together, fill 0 to 6 words, marker skew 17 cycles; PASS on the routed netlists of partition run 15 and top run 17 | `make skew-ppm-rtl`, release run; `make skew-ppm-netlist`, runs/skew_ppm.rst |
+| Four lanes at +/-200 ppm and 16 ns of skew, aligned markers, no buffer overflow | both | PASS on the RTL and on the release's routed netlists (top run 18 with partition run 16 in every lane): 6 of 6 marker groups released together, fill 0 to 6 words, marker skew 17 cycles | `make skew-ppm-rtl` (release run), `make skew-ppm-netlist` (release clone, after the run), runs/skew_ppm.rst |
 | Protocol models | both | deskew.m 479,596 states, bank.m 830,500 states, no error | make model, 1caae18 (formal/README.rst) |
 
 ## Tools
