@@ -648,6 +648,61 @@ The fragment's single waveform covers hold only at 45%. At 55% the hold
 relationship of the lane capture is 400 ps shorter, which leaves about
 1.64 ns at SS instead of the 2.04 ns above.
 
+Four lanes at +/-200 ppm
+------------------------
+
+The testbench's ``skew_ppm`` test runs the four lanes at different rates
+with the specification's full skew, self-checking: every subframe marker of
+every lane must leave the elastic buffers in the same core cycle as the
+other three lanes' (the marker groups released together are counted), no
+buffer may be written full or read empty, no lane may go out of step or
+down, and every result must equal the reference model. ``make skew-ppm-rtl``
+runs it on the RTL, ``make skew-ppm-netlist`` on the routed netlists of both
+levels (the top's signed netlist with the partition's in every lane, cells
+without delays), and ``make skew-ppm-negative`` shows it failing on three
+broken copies of the RTL. The lanes' settings (seed 1, case ``frames2``,
+two frames) are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Lane
+     - Rate
+     - Skew setting
+     - Bit offset
+     - Duty cycle
+   * - 0
+     - -4 ppm
+     - 8.986 ns
+     - 24
+     - 53.6%
+   * - 1
+     - -200 ppm
+     - 0 ns
+     - 31
+     - 47.8%
+   * - 2
+     - -106 ppm
+     - 15.958 ns
+     - 34
+     - 50.4%
+   * - 3
+     - +200 ppm
+     - 20.200 ns
+     - 33
+     - 45.9%
+
+The lanes arrive within 16.000 ns of each other at the first marker, and
+lanes 3 and 1 slip 11.7 ns (2.92 words) against each other by the last. In
+release 1.0 (commit e6972e2) both the RTL run and the run on the release's
+routed netlists (top run 18, partition run 16) pass with the same figures:
+6 of 6 marker groups released together, 45, 43, 47 and 48 SKP sets counted,
+6,006 words written and read per buffer, a buffer fill of 0 to 4, 0 to 6, 0
+to 2 and 0 to 3 words, and at most 17 core cycles of marker skew at the
+buffer heads. The run is recorded in ``runs/`` as "skew_ppm: four lanes at
++/-200 ppm and 16 ns of skew".
+
 Conditions on the sensor
 ========================
 

@@ -16,6 +16,15 @@ testbench, PHY model and make target of this record in the working tree, in
 ``build/h_ppm/skew_ppm``. Both builds are Verilator 5.046. The RTL run has
 the RTL assertions on.
 
+The lanes' settings, as the run prints them::
+
+    lane 0: -4 ppm (rx_clk 4.00002 ns), skew 8.986 ns, bit offset 24, duty 0.536
+    lane 1: -200 ppm (rx_clk 4.00080 ns), skew 0.000 ns, bit offset 31, duty 0.478
+    lane 2: -106 ppm (rx_clk 4.00042 ns), skew 15.958 ns, bit offset 34, duty 0.504
+    lane 3: 200 ppm (rx_clk 3.99920 ns), skew 20.200 ns, bit offset 33, duty 0.459
+    SOF at word 2499: lanes arrive within 16.000 ns
+    lanes 3 (+200 ppm) and 1 (-200 ppm) slip 11.699 ns, 2.92 words, from the first marker to the last
+
 The netlist run was repeated with ``make skew-ppm-netlist SKEW_PPM_JOBS=6``
 on commit b32e7b9, on the top's signed netlist of run 17 (its ECO's result)
 with partition run 15's routed netlist in every lane, the kit's cell models
