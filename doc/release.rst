@@ -155,7 +155,8 @@ of a later commit differs from the release.
        skew across both levels fell from 106.9 to 84.1 ps at SS, the top's
        sinks lay at most 47.9 ps from a partition's mean, and
        ``make clock-targets`` passed. The sign-off timing checks passed
-       (function setup +3.9 ps at SS, hold +4.6 ps at FF). @FLAT@ The other
+       (function setup +3.9 ps at SS, hold +4.6 ps at FF), and so did ``make
+       flat-timing`` (setup +3.9 ps, hold +4.6 ps). The other
        sign-off checks were not run on that database.
    * - 9be4023
      - Each clocked output arc of a partition view is written twice, with

@@ -140,6 +140,8 @@ With both steps, the clock targets of run 18's database at SS (func)::
 The skew across both levels is 84.1 ps, the top's sinks lie at most 47.9
 ps from a partition's mean, and the FF skew is 64.7 ps. The sign-off
 command's timing checks (``--only timing``) passed on that database: setup
-+3.9 ps at SS, hold +4.6 ps at FF, 8 groups. @FLAT@ DRC, LVS, the drop
++3.9 ps at SS, hold +4.6 ps at FF, 8 groups. ``make flat-timing`` passed
+there too (function setup +3.9 ps at SS, hold +4.6 ps at FF in both
+modes). DRC, LVS, the drop
 and the other checks were not run on it, and no clean run of a later
 commit has been made.
