@@ -14,8 +14,9 @@ run took 3 h 04 min on this machine. Figures that rest on the kit's
 typical-only SRAM views are estimates.
 
 Both levels give SIGNOFF PASS. The project's own checks pass except the
-clock targets across both levels, so the design is not signed off as the
-specification defines it, and that miss stands in ``signoff/pending``. The
+clock targets across both levels. The design is signed off only when both
+levels pass and every own check passes, so it is not signed off, and the
+miss stands in ``signoff/pending``. The
 run is recorded in ``runs/`` as "Release 1.0: both levels from a clean
 checkout".
 
@@ -95,8 +96,8 @@ checks pass, and each of the 18 bad-input targets fails as it should.
 After the run, ``make skew-ppm-netlist`` in the same clone passed on the
 release's routed netlists (top run 18 with partition run 16 in every lane):
 6 of 6 marker groups together, fill 0 to 6 words, 17 cycles of marker skew,
-1,562 s of simulation. The
-clock target check fails (section `Open at the release`_).
+1,562 s of simulation. The clock target check fails (section `Open at the
+release`_).
 
 Open at the release
 ===================
@@ -145,6 +146,15 @@ of a later commit differs from the release.
        ``make flat-timing`` passed, and the sign-off timing checks passed
        (function setup +5.6 ps at SS, hold +6.3 ps worst). DRC, LVS and the
        other checks were not run on that database.
+   * - 9be4023
+     - Each clocked output arc of a partition view is written twice, with
+       the latest and the earliest measured arrival, so that the top times
+       hold on partition outputs as flat timing does.
+     - On top run 17's routed database with the ECO of 8e2a8e2, sign-off
+       timing with the new views read 12.3
+       ps of hold from ``u_lane2/mark_num[4]`` to ``mark_num[20]`` at FF,
+       as flat timing does (19.4 ps with the release's views); every timing
+       check passed.
    * - a1ef040
      - The ECO's clock step also adds delay ahead of a partition pin that
        lies more than half a buffer's delay before the latest pin, inside
@@ -158,14 +168,6 @@ of a later commit differs from the release.
        (function setup +3.9 ps at SS, hold +4.6 ps at FF), and so did ``make
        flat-timing`` (setup +3.9 ps, hold +4.6 ps). The other
        sign-off checks were not run on that database.
-   * - 9be4023
-     - Each clocked output arc of a partition view is written twice, with
-       the latest and the earliest measured arrival, so that the top times
-       hold on partition outputs as flat timing does.
-     - On the same database, sign-off timing with the new views read 12.3
-       ps of hold from ``u_lane2/mark_num[4]`` to ``mark_num[20]`` at FF,
-       as flat timing does (19.4 ps with the release's views); every timing
-       check passed.
 
 No full ``make -k signoff`` of a commit after the release has been run. The
 next one is to confirm the clock targets with both ECO steps, and the hold
