@@ -87,6 +87,11 @@ Results
      - 26 of 30, control 20 of 20
      - 93.3%, control 90%
 
+After the run, ``signoff run --release`` on the same clone, with its own
+output folder, applied the release bars at each level: **SIGNOFF PASS** at
+``tof_lane`` (28 checks, the record check among them) and at
+``desmodium_tof`` (29 checks), nothing open.
+
 The project's own checks on the same run: scan shift through all 4 and 20
 chains, the four-state runs, flat timing in both modes at SS and FF (function
 setup +4.4 ps, hold +4.9 ps), the Gray pointers, the level figures (summed

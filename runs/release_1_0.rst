@@ -53,6 +53,11 @@ Mutants caught                      86.7% (26 of 30)        93.3%, control 90%
 Lines / branches covered            100% / 99.5%            99.9% / 99.1%
 ==================================  ======================  ======================
 
+After the run, ``signoff run --release`` with an output folder of its own
+gave SIGNOFF PASS at ``tof_lane`` (28 checks) and at ``desmodium_tof`` (29
+checks); there the record check compares the figures with
+``runs/signoff.csv`` that the run wrote, and passes.
+
 The checks not counted are N/A with their reasons: ``lock`` (the clone has
 no locked copy beside it), ``frozen``, ``antenna`` (the kit has no antenna
 rules), ``rebuilt`` (no view is committed), ``faults`` and ``record`` (this

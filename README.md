@@ -34,6 +34,8 @@ of it, start to end on 8 threads (3 h 04 min), gave:
 * `desmodium_tof` (top run 18 with its ECO): **SIGNOFF PASS**, 28 checks
   passed. Setup +4.3 ps, hold +4.9 ps, static drop 0.73% (VDD) and 0.72%
   (VSS), DRC and LVS clean, die 137,362 um2.
+* `signoff run --release` on the same clone: **SIGNOFF PASS** at both
+  levels (28 and 29 checks, nothing open).
 * The project's own checks pass except the clock targets across both
   levels: the core_clk skew is 106.9 ps against 100 ps, and the top's own
   sinks lie up to 71.2 ps from a partition's mean sink arrival against the
@@ -112,7 +114,7 @@ cases equal the generated ones, the flow of `tof_lane` through global
 placement with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist, and the lane PHY view's check against both levels' constraints
-with its bad inputs. From a clean clone at commit 96d95e6 it took 18
+with its bad inputs. From a clean clone at commit 81d5f58 it took 19
 minutes on 4 threads, most of it in the two mutant checks.
 
 | Command | What it does |
