@@ -90,10 +90,19 @@ proc remove_buffer {name} {
     }
     odb::dbNet_destroy $output
     eco_estimate_nets [list [$input getName]]
-    lappend ::eco_clock_nets [$input getName]
 }
 
-set ::eco_clock_nets {}
+# A delay buffer ahead of a pin, placed at a location where one is given,
+# with the wires of its input and output nets estimated
+proc delay_ahead {iterm name {location {}}} {
+    set buffer [insert_ahead $iterm [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    if {[llength $location]} {
+        $buffer setLocation {*}$location
+    }
+    eco_estimate_nets [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
+    return $buffer
+}
+
 lassign [top_range $top_pins] top_low top_high
 for {set round 0} {$round < 8} {incr round} {
     set pins [dict create]
@@ -134,7 +143,6 @@ for {set round 0} {$round < 8} {incr round} {
     utl::info FLW 1124 "eco_clock: [lindex $buffers 0] removed ahead of $lane"
 }
 
-
 # ----------------------------------------------------------------------------
 # Early partition pins
 # ----------------------------------------------------------------------------
@@ -147,7 +155,6 @@ for {set round 0} {$round < 8} {incr round} {
 # the ECO of run 18's routed database gave 84.1 ps of skew across both
 # levels and at most 47.9 ps between the top's sinks and a partition's mean
 # in flat timing (106.9 ps and 71.2 ps after the release's ECO).
-set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set pin_arrivals [dict create]
 foreach lane $lanes {
     dict set pin_arrivals $lane [clock_pin_arrival [get_pins $lane/core_clk] core_clk]
@@ -165,10 +172,7 @@ foreach lane $lanes {
         if {$latest_pin - $arrival < $step / 2 || $arrival + $step > $pin_share} {
             break
         }
-        set buffer [insert_ahead $input $delay_master [$driver getName]_eco_delay_$added]
-        set nets [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
-        eco_estimate_nets $nets
-        lappend ::eco_clock_nets {*}$nets
+        delay_ahead $input [$driver getName]_eco_delay_$added
         set step [expr {max(1.0, [clock_pin_arrival [get_pins $lane/core_clk] core_clk] - $arrival)}]
         incr added
         incr count
@@ -251,13 +255,8 @@ foreach pin $early {
     set before [clock_pin_arrival $pin core_clk]
     set count 0
     while {[clock_pin_arrival $pin core_clk] < $low_bound && $count < 4} {
-        set buffer [insert_ahead $iterm $delay_master eco_sink_delay_$index]
         lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            $buffer setLocation $x $y
-        }
-        eco_estimate_nets [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
-        lappend ::eco_clock_nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+        delay_ahead $iterm eco_sink_delay_$index [expr {$found ? [list $x $y] : {}}]
         incr index
         incr count
     }

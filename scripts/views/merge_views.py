@@ -14,9 +14,9 @@ written twice, with the latest and with the earliest measured arrival: a
 timing analyser takes the later of two parallel arcs for setup and the
 earlier for hold.
 """
-import copy
 
 import argparse
+import copy
 import re
 import sys
 
@@ -240,14 +240,14 @@ class Merger:
                 items.append(item)
         timing.items = items
 
-    def edge_tables(self, timing, pin, clock, edge, measured, loads, index, kept):
+    def edge_tables(self, timing, pin, clock, edge, measured, loads, index):
         items = []
         for item in timing.items:
             if isinstance(item, Group) and item.name in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
                 output_edge = "rise" if "rise" in item.name else "fall"
                 row = measured.get(output_edge)
                 if row is None or len(row) != len(loads):
-                    kept.append(f"{pin} {edge}_edge {clock} {output_edge}")
+                    self.kept.append(f"{pin} {edge}_edge {clock} {output_edge}")
                     items.append(item)
                     continue
                 column = 0 if item.name.startswith("cell") else 1
@@ -263,14 +263,12 @@ class Merger:
     def edge_group(self, timing, pin, clock, edge, arcs, pin_load):
         _, loads, _, (outputs, earliest) = arcs
         index = [pin_load + load for load in loads]
-        stock = copy.deepcopy(timing)
+        early = copy.deepcopy(timing) if (pin, clock, edge) in earliest else None
         timing.items = self.edge_tables(timing, pin, clock, edge, outputs.get((pin, clock, edge), {}),
-                                        loads, index, self.kept)
-        if (pin, clock, edge) not in earliest:
-            return None
-        early = copy.deepcopy(stock)
-        early.items = self.edge_tables(early, pin, clock, edge, earliest[(pin, clock, edge)],
-                                       loads, index, self.kept)
+                                        loads, index)
+        if early is not None:
+            early.items = self.edge_tables(early, pin, clock, edge, earliest[(pin, clock, edge)],
+                                           loads, index)
         return early
 
     def mode_timing(self, pin_group, name, arcs, condition):

@@ -156,60 +156,47 @@ unset_timing_derate
 set output_loads {1 4 10 20 40 80 160}
 puts $out "loads $output_loads"
 
-# A path launches on the falling edge where its register is one of the
-# kit's falling-edge flops (DFFL, SDFL), since no clock tree here inverts.
+# Arrival at an output under the present load, by clock port and launching
+# edge: the latest over the paths to it (side max) or the earliest (side
+# min). A path launches on the falling edge where its register is one of
+# the kit's falling-edge flops (DFFL, SDFL), since no clock tree here
+# inverts. Path points count from the launching edge.
+proc output_arrivals {port output_edge side} {
+    set found [dict create]
+    foreach end [find_timing_paths -${output_edge}_to $port -path_delay $side \
+                     -group_path_count 1 -endpoint_path_count 20 -unconstrained] {
+        set clock [get_property $end startpoint_clock]
+        if {$clock in {"" NULL}} continue
+        set start [get_property $end startpoint]
+        if {[get_full_name $start] in $::input_names} continue
+        set cell [get_property [get_cells -of_objects $start] ref_name]
+        set launch_edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
+        set delay [get_property [lindex [get_property $end points] end] arrival]
+        set key [list [clock_port $clock] $launch_edge]
+        if {![dict exists $found $key] || [tcl::mathfunc::$side $delay [dict get $found $key]] == $delay} {
+            dict set found $key $delay
+        }
+    }
+    return $found
+}
+
+# Each output gets the latest arrival (output) and, for hold at the top, the
+# earliest (output_min). A Liberty arc holds one table, which the top
+# derates early and late alike, so a view with the latest arrival alone
+# reads hold on the partition's outputs later than flat timing does (7.1 ps
+# at FF on u_lane2/mark_num[4] in top run 17).
 foreach load $output_loads {
     set_load $load $outputs
     read_spef [need_env SPEF]
     foreach port $outputs {
         set name [get_full_name $port]
         foreach output_edge {rise fall} {
-            set worst [dict create]
-            foreach end [find_timing_paths -${output_edge}_to $port -path_delay max \
-                             -group_path_count 1 -endpoint_path_count 20 -unconstrained] {
-                set clock [get_property $end startpoint_clock]
-                if {$clock in {"" NULL}} continue
-                set start [get_property $end startpoint]
-                if {[get_full_name $start] in $input_names} continue
-                set cell [get_property [get_cells -of_objects $start] ref_name]
-                set launch_edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
-                # Path points count from the launching edge
-                set delay [get_property [lindex [get_property $end points] end] arrival]
-                set key [list [clock_port $clock] $launch_edge]
-                if {![dict exists $worst $key] || $delay > [dict get $worst $key]} {
-                    dict set worst $key $delay
+            foreach {side kind} {max output min output_min} {
+                set slew [get_property $port slew_${side}_$output_edge]
+                dict for {key delay} [output_arrivals $port $output_edge $side] {
+                    puts $out [format "%s %s %s %s %s %s %.4f %.4f" $kind $name {*}$key \
+                                   $output_edge $load $delay $slew]
                 }
-            }
-            set slew [get_property $port slew_max_$output_edge]
-            dict for {key delay} $worst {
-                puts $out [format "output %s %s %s %s %s %.4f %.4f" $name {*}$key \
-                               $output_edge $load $delay $slew]
-            }
-
-            # The earliest arrival under the same load, for hold at the top.
-            # A Liberty arc holds one table, which the top derates early and
-            # late alike, so a view with the latest arrival alone reads hold
-            # on the partition's outputs later than flat timing does (7.1 ps
-            # at FF on u_lane2/mark_num[4] in top run 17).
-            set earliest [dict create]
-            foreach end [find_timing_paths -${output_edge}_to $port -path_delay min \
-                             -group_path_count 1 -endpoint_path_count 20 -unconstrained] {
-                set clock [get_property $end startpoint_clock]
-                if {$clock in {"" NULL}} continue
-                set start [get_property $end startpoint]
-                if {[get_full_name $start] in $input_names} continue
-                set cell [get_property [get_cells -of_objects $start] ref_name]
-                set launch_edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
-                set delay [get_property [lindex [get_property $end points] end] arrival]
-                set key [list [clock_port $clock] $launch_edge]
-                if {![dict exists $earliest $key] || $delay < [dict get $earliest $key]} {
-                    dict set earliest $key $delay
-                }
-            }
-            set slew [get_property $port slew_min_$output_edge]
-            dict for {key delay} $earliest {
-                puts $out [format "output_min %s %s %s %s %s %.4f %.4f" $name {*}$key \
-                               $output_edge $load $delay $slew]
             }
         }
     }
