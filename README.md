@@ -114,7 +114,7 @@ cases equal the generated ones, the flow of `tof_lane` through global
 placement with its constraint, macro, supply, floorplan and scan checks, and
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist, and the lane PHY view's check against both levels' constraints
-with its bad inputs. From a clean clone at commit 81d5f58 it took 19
+with its bad inputs. From a clean clone at commit f3fa0e1 it took 17
 minutes on 4 threads, most of it in the two mutant checks.
 
 | Command | What it does |
