@@ -89,6 +89,15 @@ proc tap_pins {name} {
     return $pins
 }
 
+# A partition's registers come out later than its pin's arrival plus its
+# view's tree paths, which leave out the partition's own wire from the pin:
+# flat timing of run 16 put them 12.6 ps later at SS. Counted into each
+# partition's target, it brings the partitions' mean arrival to the top's;
+# left out, the partitions' means came out 14 to 21 ps after the top's
+# (run 23), their pins over the 330 ps share and the top's earliest sinks
+# more than 50 ps before their means at FF.
+set ::partition_pin_offset 12.6
+
 # Targets to balance: each tap's register clock pins and each partition
 # pin, with the pin ahead of which delay goes and the arrival added beyond
 # the pins. Taps are the nets tap_*, partitions the buffers partition_clkbuf_*.
@@ -113,7 +122,8 @@ proc clock_targets {insertion} {
                 lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
         }
-        dict set targets [$inst getName] [list $pins [$inst findITerm A] $insertion]
+        dict set targets [$inst getName] [list $pins [$inst findITerm A] \
+                                              [expr {$insertion + $::partition_pin_offset}]]
     }
     if {[dict size $targets] != 8} {
         utl::error FLW 1017 "clock_balance: [dict size $targets] targets, not 4 taps and 4 partitions"

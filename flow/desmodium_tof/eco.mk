@@ -79,7 +79,7 @@ eco_step = $(call eco_budgets,$(1),$(2),$(3),$(4)) && $(call eco_repair,$(1),$(2
 # then function again for what the shift repair changed. The changes are
 # then routed, filled and written out by the flow's final report and GDS
 # merge. top-eco-route repeats that last part on the kept sessions.
-ECO_SCRIPTS := flow/common/eco.tcl flow/common/clock_tree.tcl flow/desmodium_tof/clock_balance.tcl \
+ECO_SCRIPTS := flow/common/eco.tcl flow/common/clock_tree.tcl flow/desmodium_tof/clock_balance.tcl flow/desmodium_tof/clock_rc.tcl \
                flow/desmodium_tof/eco_repair.tcl flow/desmodium_tof/eco_clock.tcl flow/desmodium_tof/eco_budgets.tcl \
                flow/desmodium_tof/eco_route.tcl flow/desmodium_tof/eco.mk
 

@@ -13,6 +13,15 @@ source $::env(COMMON_FLOW)/eco.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock nets that a session changes are estimated from their placement with
+# the clock wire RC fitted to the extraction, as the balance estimates them
+# (clock_balance.tcl). With the platform's clock wire (51 ohm/um) on run
+# 23, a leaf buffer resized for clock pin slew left its input net and the
+# east trunk's last net estimated 48 ps slower than extracted in every later
+# session: the east tap looked late, FF hold on the port paths into it was
+# repaired with buffers, and setup at SS came out 44.4 ps short once routed.
+source $::env(TOP_FLOW)/clock_balance.tcl
+clock_rc_begin
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The routed database still holds its filler cells. They give way to the new
@@ -101,6 +110,10 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     set steps [lrange $buffer_sizes [expr {[lsearch -exact $buffer_sizes $size] + 1}] end]
+    if {[llength $steps] == 0} {
+        utl::warn FLW 1108 "eco_repair: [get_full_name $pin] over the clock slew limit behind $master, the largest buffer"
+        continue
+    }
     foreach step $steps {
         replace_cell [$driver getName] BUFx${step}_ASAP7_75t_$flavor
         if {[typical_slew $pin] <= $clock_slew_limit} {

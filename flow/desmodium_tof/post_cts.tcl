@@ -69,15 +69,19 @@ clock_rc_begin
 # ----------------------------------------------------------------------------
 
 # Each partition pin gets a BUFx24 on the row nearest to it, fed from the
-# trunk net nearest to that row, so that it sees the clock as early as the
-# trunk allows. The tap nets are left out, since delay goes in ahead of the
-# taps.
+# nearest of the trunk's first nets (the root and each branch's first
+# stage), so that the balance has room for delay buffers ahead of every
+# pin. Fed from the trunk net nearest to the pin, the pin of u_lane3 had no
+# delay buffer ahead of it on run 23 and came out at 332.7 ps against its
+# 330 ps share; from the first nets, the global routes of run 23's
+# placement left two or three delay buffers ahead of every pin and the
+# registers of both levels at 501.7 ps against 536.4 ps.
 set insertion    [view_insertion $::env(LANE_VIEWS)/tof_lane_slow.lib]
 set pin_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set trunk_nets   {}
 dict for {name nets} $::trunk_nets {
-    lappend trunk_nets {*}[lrange $nets 0 end-1]
+    lappend trunk_nets {*}[lrange $nets 0 [expr {min(1, [llength $nets] - 2)}]]
 }
 set partition_buffers {}
 set index 0

@@ -54,7 +54,13 @@ if {[llength $::partition_clock_pins] != 4} {
 # at the west end, the deskew and lane interface, the CORDICs and unwrap in
 # the centre, and the frame buffer logic at the east end. Each cluster gets
 # a tap of its own, and the tree builder builds a tree below each tap only.
-set ::tap_bounds {west 0 170 lanes 170 320 centre 320 700 east 700 100000}
+# The bound between the centre and the east end lies in the gap between the
+# two clusters, which holds no register from about 500 to 620 um. At 700 um
+# it cut the frame buffer's cluster: on the placement of commits 77251e3 to
+# eea29b7, four frame buffer registers at 638 to 659 um fell to the centre
+# tap, 235 um from its centre, and the tree builder cloned the tap's driver
+# for them ahead of the balance's delay (see post_cts.tcl).
+set ::tap_bounds {west 0 170 lanes 170 320 centre 320 560 east 560 100000}
 
 set members [dict create]
 foreach iterm [$root getITerms] {
