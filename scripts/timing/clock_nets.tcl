@@ -86,20 +86,23 @@ proc clock_net_stages {sink clock} {
 }
 
 # Sinks to report by default: the earliest two and the latest of the top's
-# own register and SRAM clock pins, and every partition's clock pin
+# own register and SRAM clock pins, and every partition's clock pin. An SRAM
+# clock pin that the timer also counts among the registers' is taken once.
 proc clock_net_default_sinks {clock} {
     sta::worst_slack_cmd max
-    set pins {}
+    set pins [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne "tof_lane"} {
-            lappend pins $pin
+            dict set pins [get_full_name $pin] $pin
         }
     }
     foreach cell [get_cells -quiet -filter "ref_name=~fakeram*" *] {
-        lappend pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name==clk"]
+        foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==clk"] {
+            dict set pins [get_full_name $pin] $pin
+        }
     }
     set arrivals {}
-    foreach pin $pins {
+    foreach pin [dict values $pins] {
         set arrival [clock_net_arrival $pin $clock]
         if {$arrival ne ""} {
             lappend arrivals [list $pin $arrival]
