@@ -99,11 +99,17 @@ proc eco_clear_around {pin_name} {
     return $cleared
 }
 
+# The router's error ends the command with its message code alone
+# ("DRT-1231"), and names the pin in its log, so the log is kept while the
+# command runs and the pin is read from it.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt {*}$route_args -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt {*}$route_args -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} "$message\n$route_log" -> pin_name]} {
         utl::error FLW 1115 "eco_route: detailed routing failed: $message"
     }
     utl::warn FLW 1116 "eco_route: no access at $pin_name, [eco_clear_around $pin_name] nets cleared, attempt [expr {$attempt + 1}]"
