@@ -115,10 +115,20 @@ for {set attempt 1} {1} {incr attempt} {
     utl::warn FLW 1116 "eco_route: no access at $pin_name, [eco_clear_around $pin_name] nets cleared, attempt [expr {$attempt + 1}]"
 }
 
+# Violations left fail the stage, so that no layout with them goes on to
+# sign-off. On the trial of commit ccdb4bc (top run 24) the route after
+# the second clearing ended with 49 violations (spacing of the taps' clock
+# nets to the supply, and shorts at four new or changed cells), and a
+# trial that took the wires off every signal net and routed them all again
+# on the global routes ended with the same 49, so they do not come from
+# the order of routing.
 set stream [open $::env(ECO_REPORTS)/eco_route_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 utl::info FLW 1112 "eco_route: $violations violations after detailed routing"
+if {$violations > 0} {
+    utl::error FLW 1119 "eco_route: $violations violations left after detailed routing"
+}
 
 # ----------------------------------------------------------------------------
 # Fill and result
