@@ -123,6 +123,65 @@ two copies of the nearest-leaf search into one procedure; rerun on the
 run's placed databases, the tree stage of both levels gives byte-identical
 databases, and no later stage was rerun.
 
+After the run of f1663bc
+------------------------
+
+Release 1.1 is still not declared: no clean run after f1663bc reached the
+top's sign-off. The commits since the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Change
+     - Why
+   * - ccdb4bc
+     - The centre/east tap bound at 560 um, in the gap between the two
+       register clusters; partition pin buffers fed from the trunk's first
+       nets; the partition's own pin wire (12.6 ps) counted in the
+       balance's targets; the ECO's sessions estimate the clock nets that
+       they change with the fitted clock wire RC.
+     - Traced on run 23: the ECO's sessions had estimated two changed east
+       branch clock nets with the platform's clock wire and seen the east
+       tap 48.3 ps late, so they repaired FF hold that was not there and
+       accepted -9.9 ps of setup that routed as -44.4 ps (record
+       "desmodium_tof: the ECO's timer against sign-off", section "The
+       38.8 ps traced"). The bound at 700 um cut the frame buffer's cluster
+       and left four of its registers to a clone of the centre tap's
+       driver; the pins had no room for delay and the partitions' means
+       lay 14 to 21 ps after the top's.
+   * - 2adf9ed
+     - The clock net report lists an SRAM clock pin once.
+     - Report only.
+   * - 9dee7a3, 23023cd
+     - The ECO's routing reads the pin of DRT-1231 from the router's log
+       (9dee7a3); violations left after the router's last iteration fail
+       the stage (23023cd).
+     - The router's error carries only its code, so the retry never
+       started (top run 25). On the trial the retries ended with 49
+       violations, which the stage passed on; a trial that routed every
+       signal net again on the global routes ended with the same 49, whose
+       cause is not traced.
+
+The trial of ccdb4bc on run 23's placed database (top run 24, record
+"desmodium_tof: core_clk balance, estimate against extraction", section
+"The causes together") meets setup and hold in both modes at every corner
+in the sign-off command's timing classes (func SS setup +1.8 ps, hold
++4.6 ps), with the ECO's last sessions within 0.7 ps of sign-off on every
+worst path, and every SS clock target (pins 308.2 to 315.6 ps, insertion
+558.7 ps, skew across both levels 62.9 ps, the ECO's clock step two
+buffers). Open on it: the port skew at FF (47.9 ps against 47.15 ps, the
+east tap's port registers), the clock targets' FF share (the top's sinks
+up to 72.0 ps from a partition's mean against 50 ps), both from branches
+whose delay is more wire than the others' (the east trunk, the partition
+feeds of 42 to 232 um); and the routing violations that its ECO left
+(49, with the retry of 9dee7a3, and the same 49 after every signal net
+was routed again). The clean runs of ccdb4bc and 9dee7a3
+signed the partition off (runs 20 and 21, the figures of run 16) and were
+stopped at the top (record "Release 1.1 run", section "Runs of commits
+ccdb4bc and 9dee7a3").
+
 Release 1.0
 ===========
 

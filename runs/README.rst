@@ -29,6 +29,8 @@ tof_lane       16   GDS, sign-off PASS  +23.0   0       +11.4  0         0    38
 tof_lane       17   GDS, sign-off PASS  +23.0   0       +11.4  0         0    3841.4  77251e3  release_1_1.rst
 tof_lane       18   GDS, sign-off PASS  +23.0   0       +11.4  0         0    3841.4  a1e7bee  release_1_1.rst
 tof_lane       19   GDS, sign-off PASS  +23.0   0       +11.4  0         0    3841.4  f1663bc  release_1_1.rst
+tof_lane       20   GDS, sign-off PASS  +23.0   0       +11.4  0         0    3841.4  ccdb4bc  release_1_1.rst
+tof_lane       21   GDS, sign-off PASS  +23.0   0       +11.4  0         0    3841.4  9dee7a3  release_1_1.rst
 desmodium_tof  1    detailed place      -134.9  -768.3  +5.5   ..        ..   ..      c408cdb  desmodium_tof_placement.rst
 desmodium_tof  2    detailed place      +10.3   0       +6.5   ..        ..   ..      ef3ffe8  desmodium_tof_placement.rst
 desmodium_tof  4    detailed place      +8.1    0       -0.8   0         ..   2843    ac52ebb  desmodium_tof_placement.rst
@@ -51,6 +53,11 @@ desmodium_tof  20   global route trial  +2.5    0       +24.3  ..        ..   ..
 desmodium_tof  21   clock tree stopped  ..      ..      ..     ..        ..   ..      a1e7bee  release_1_1.rst
 desmodium_tof  22   route, trial        -15.3   -116.7  +16.1  ..        ..   ..      f1663bc  desmodium_tof_clock_balance.rst
 desmodium_tof  23   ECO, sign-off FAIL  -44.4   -814.5  +6.5   0         0    3225.0  f1663bc  release_1_1.rst
+desmodium_tof  24   ECO, trial          +1.8    0       +4.6   ..        ..   ..      ccdb4bc  desmodium_tof_clock_balance.rst
+desmodium_tof  25   ECO route, stopped  ..      ..      ..     ..        ..   ..      ccdb4bc  release_1_1.rst
+desmodium_tof  26   place, stopped      ..      ..      ..     ..        ..   ..      9dee7a3  release_1_1.rst
+desmodium_tof  27   route, trial        ..      ..      ..     ..        ..   ..      ccdb4bc  desmodium_tof_clock_balance.rst
+desmodium_tof  28   clock tree, trial   ..      ..      ..     ..        ..   ..      ccdb4bc  desmodium_tof_clock_balance.rst
 =============  ===  ==================  ======  ======  =====  ========  ===  ======  =======  ===========================
 
 Run 9's slack is the sign-off command's figure in the functional mode. Its
@@ -79,3 +86,15 @@ commits 77251e3, a1e7bee and f1663bc toward release 1.1 (record
 and fails sign-off on setup and port skew. Top runs 20 and 22 are trials
 on the placed databases of runs 18 and 23, with the flow named, in work
 folders of their own (record ``desmodium_tof_clock_balance.rst``).
+
+Partition runs 20 and 21 and top runs 25 and 26 are the clean runs of
+commits ccdb4bc and 9dee7a3; both tops were stopped (record
+``release_1_1.rst``). Top run 24 is the trial of commit ccdb4bc on run 23's
+placed database through its ECO: its row gives the sign-off command's
+timing classes on the ECO's result, which kept 49 routing violations
+(shorts and spacing) from the ECO's detailed routing, so its DRC, LVS and
+area were not judged. Top runs 27 and 28 are trials of two changes to that
+commit's tree on the same placed database (a trunk buffer every 60 um;
+repeaters on the partition feeds as well), neither kept; run 27 was judged
+on its routed layout before an ECO, run 28 after its tree (record
+``desmodium_tof_clock_balance.rst``).

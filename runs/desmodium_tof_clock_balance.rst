@@ -260,10 +260,117 @@ Attempts and what is left
    both levels sit at 501.7 ps on the global routes (536.4 ps in the run).
    Not routed; not kept.
 
-The item is not closed. What remains is systematic and known in size: the
-partitions' registers come out about 13 ps later than the balance counts
-them (their own wire from the pin, which their views leave out) and the
-pins another 7 to 20 ps later than the estimate, while ``u_lane3``'s pin
-hangs deep on the east trunk with no room to take delay out. The next step
-is attempt 3 with the partition's pin wire added to its target, routed and
-judged by ``make clock-targets`` before a clean run.
+The item was not closed by these three. What remained was systematic and
+known in size: the partitions' registers come out about 13 ps later than
+the balance counts them (their own wire from the pin, which their views
+leave out) and the pins another 7 to 20 ps later than the estimate, while
+``u_lane3``'s pin hung deep on the east trunk with no room to take delay
+out.
+
+The causes together: commit ccdb4bc
+===================================
+
+Commit ccdb4bc changes the tree at four causes found on run 23:
+
+* The tap bound between the centre and the east end lies in the gap
+  between the two clusters (560 um; no register lies between about 500 and
+  620 um). At 700 um it cut the frame buffer's cluster and left four of its
+  registers (638 to 659 um) in the centre group, 235 um from the centre
+  tap; the tree builder then cloned the tap's driver for them, and hung on
+  the nearest leaf after the clone step they were the port skew miss of
+  run 23.
+* The partition pin buffers take the clock from the trunk's first nets
+  (attempt 3).
+* The balance counts a partition's registers at its pin's arrival plus the
+  view's insertion plus 12.6 ps for the partition's own wire from the pin.
+* The ECO's sessions estimate the clock nets that they change with the
+  fitted clock wire RC (record "desmodium_tof: the ECO's timer against
+  sign-off", section "The 38.8 ps traced").
+
+.. figure:: desmodium_tof_routed_run24.png
+   :width: 100%
+
+   Top run 24 (the trial of commit ccdb4bc) after its ECO, with the 49
+   routing violations that the ECO's routing left (``make
+   top-image-routed`` in the trial's work folder).
+
+Top run 24 is the trial of that commit on run 23's placed database, in a
+work folder of its own, through the flow and the ECO; the clean runs of
+commit ccdb4bc (top run 25) repeated its tree, its global-route balance
+and its extraction exactly, and stopped in its ECO's routing (record
+"Release 1.1 run").
+
+==========================================  ================  ================
+Figure (SS unless named)                    Run 23 (f1663bc)  Run 24 (ccdb4bc)
+==========================================  ================  ================
+Registers on the centre tap, placed / seen  2,223 / 2,219     2,219 / 2,219
+by the tree builder (clone)                 (clone)           (none)
+Delay buffers after the tree (taps,         46 / 13           40 / 11
+partitions)
+Balance after the tree                      511.8 ps          501.6 ps
+Trim buffers on the global routes           10                4
+Balance on the global routes                536.4 ps          514.7 ps
+ECO clock step: buffers in, out             1 in, 2 out       2 in, 0 out
+Top's sinks, extracted (clock targets)      521.8 to 587.2    495.8 to 546.8
+Partitions' means                           554.7 to 561.8    533.5 to 540.9
+Partition pins (330 ps share)               329.4 to 336.3    308.2 to 315.6
+Insertion (600 ps)                          587.2 ps          558.7 ps
+Skew across both levels (100 ps)            65.4 ps           62.9 ps
+FF: top's sinks                             304.9 to 384.3    287.7 to 363.8
+FF: partitions' means                       343.5 to 359.0    329.9 to 359.7
+FF: top's sinks from a partition's mean     54.1 ps (miss)    72.0 ps (miss)
+(50 ps share)
+==========================================  ================  ================
+
+Every SS target of ``make clock-targets`` is met on run 24's ECO result,
+with 14 ps or more to spare on the pins and 41 ps on the insertion, and the
+ECO's clock step adds two buffers (run 18 had 25). The FF share is missed
+against three partitions' means (72.0, 50.9 and 54.2 ps): at FF the top's
+own sinks spread over 76.1 ps and the partitions' means over 29.8 ps,
+where at SS they lie within 51.0 ps and 7.4 ps. Both spreads come from
+wire: wire delay shrinks less than cell delay from SS to FF, so a branch
+whose delay is more wire than another's comes out later at FF when the two
+are balanced at SS. The east branch runs 402 um of trunk at a BUFx24 every
+120 um, and each partition pin buffer is fed over one wire from the trunk's
+first nets, of 232, 49, 42 and 150 um for ``u_lane0`` to ``u_lane3`` (from
+the feed's driver to the pin buffer, on run 24's tree): the partitions'
+means at FF come in that order (359.7, 338.6, 329.9 and 341.9 ps). The
+centre tap's delay is almost all cells. The same spread gives the one sign-off miss of run 24's timing
+classes: the east tap's port registers lie 28.5 ps after the port
+registers' mean at SS, 41.2 ps at TT and 47.9 ps at FF, against 47.15 ps
+(7 of 143 registers). Setup and hold are met there (func SS setup +1.8
+ps, hold +4.6 ps).
+
+Shorter wire on those branches
+==============================
+
+Two trials on run 23's placed database, with the flow of commit ccdb4bc
+changed as named, in work folders of their own; neither change is in the
+flow.
+
+* Top run 27: a trunk buffer at most every 60 um (east 7, west 5, lanes 3
+  BUFx24), partition pin buffers fed from the trunk's first 120 um. The
+  balance put the registers of both levels at 532.8 ps after the tree and
+  561.0 ps on the global routes, where the east tap came out latest and
+  the other seven targets took 11 trim buffers (514.7 ps and 4 in run
+  24): each extra BUFx24 stage on the east trunk adds more delay at SS
+  than the shorter wire saves. On its routed layout before any ECO, the port skew at FF is
+  41.1 ps (47.9 ps on run 24's ECO result; 24.7 ps at SS, 35.7 ps at TT)
+  and the top's own sinks spread over 65.6 ps at FF (76.1 ps), but
+  ``make clock-targets`` shows the cost at SS: the pins of ``u_lane2`` and
+  ``u_lane3`` at 336.8 and 355.8 ps against 330 ps, insertion 598.8 ps
+  against 600 ps, and the top's sinks 52.3 ps (SS) and 55.0 ps (FF) from
+  ``u_lane3``'s mean. Its ECO was not run.
+* Top run 28: as run 27, with a BUFx24 at most every 60 um on the way from
+  the feed to each partition pin buffer (0 to 3 repeaters; ``u_lane0``'s
+  feed is 212 um long). The repeaters made ``u_lane0``'s pin the latest
+  target, and the balance reached 579.6 ps after the tree with the centre
+  tap at its limit of 16 delay buffers and still 49.7 ps early. Stopped
+  after the tree.
+
+Cutting the wire with more stages of the same buffer trades the FF spread
+for insertion at SS, and the 600 ps insertion limit leaves little room.
+What is left for the FF share and the port skew at FF is a tree whose
+branches carry the same mix of wire and cells: a symmetric trunk from a
+point nearer the strip's centre, or a layer and width for the long trunk
+wires that make their delay small against the cells'.

@@ -147,3 +147,70 @@ session's own figure (its changes legalized, their wires estimated) and the
 routed result of the ECO. Eight hold buffers sit on that path in the
 result; which of the ECO's changes or wires make up the 38.8 ps was not
 traced in this session. It is listed as open in the release notes.
+
+The 38.8 ps traced
+==================
+
+A session built as ``eco_repair.tcl`` builds its own on the last
+functional session's database of top run 23 (``3_func.odb``), with the nets
+of the earlier sessions estimated again as the session estimates them and
+the session's own reference pin, reads the path ``m_axis_tready`` to
+``u_frame_buf/beat[42]`` at SS with a required time of 1430.5 ps, the
+figure of the session's own report; sign-off reads 1382.0 ps on the routed
+result. The data paths differ by 4.9 ps (the reference pin's 4.0 ps and the
+estimated wires of the new hold buffers); the capture clock arrives 48.3 ps
+later in the session, all of it on the east branch:
+
+==========================================  ==============  ==============
+Stage of the capture clock (delay at SS)    ECO session     Sign-off
+==========================================  ==============  ==============
+``trunk_east_3`` (load 24.9 / 18.1 fF)      57.1 ps         55.9 ps
+``tap_east_delay_0`` (wire and cell)        71.7 ps         36.2 ps
+``tap_east_delay_1``                        16.2 ps         15.2 ps
+``clkbuf_1_1__f_tap_east``                  34.5 ps         37.3 ps
+``clkbuf_leaf_3_tap_east`` (wire and cell)  47.8 ps         34.4 ps
+Capture clock at the register               1477.4 ps       1429.2 ps
+==========================================  ==============  ==============
+
+The two long stages sit on two clock nets that earlier sessions had
+changed: ``trunk_east_net_3``, on which the ECO's clock step hung a delay
+buffer ahead of the unwrap table SRAM's clock pin, and
+``clknet_1_1__leaf_tap_east``, on which the clock pin slew step gave the
+leaf buffer ``clkbuf_leaf_22_tap_east`` a larger master (it drove the four
+frame buffer registers that the clone fix had hung on it, about 90 um
+away). Each later session estimates such nets again from their placement,
+and did so with the platform's clock wire (51.4 ohm and 0.145 fF per um),
+where the routed clock wires were extracted at about 17.8 ohm and 0.113 fF
+per um (the fit in ``clock_rc.tcl``). The session therefore saw the east
+tap 48 ps late: at FF the port paths into it looked short of hold (20
+endpoints, -11.8 ps worst before the last functional session), the session
+repaired them with hold buffers and accepted -9.9 ps of setup at SS, and
+once routed the clock came 48 ps earlier and setup read -44.4 ps.
+
+Change (commit ccdb4bc): the repair sessions and the reference-pin
+sessions estimate clock nets with the fitted clock wire RC, as the balance
+does (``clock_rc_begin`` after the platform's ``setRC.tcl``). With the tap
+bound of the same commit, no register hangs on a far leaf any more, and the
+clock pin slew step no longer resizes a leaf.
+
+Result on the trial of commit ccdb4bc (top run 24, on run 23's placed
+database): the clock step and the repair sessions changed 47 nets (two
+clock delay buffers, two cells in function, 17 hold buffers in shift), and
+the last session of each mode against the sign-off command's timing
+classes on the routed result:
+
+================================  ===============  ==============
+Worst path                        Last session     Sign-off
+================================  ===============  ==============
+func SS setup (core_clk)          +1.7 ps          +1.8 ps
+func TT setup                     +133.2 ps        +133.2 ps
+func FF hold                      +9.5 ps          +9.1 ps
+func SS hold                      +22.8 ps         +22.8 ps
+shift SS setup (scan_clk)         +566.4 ps        +565.9 ps
+shift FF hold                     +5.3 ps          +4.6 ps
+================================  ===============  ==============
+
+The two timers agree within 0.7 ps on every worst path, where run 23's
+differed by 34.5 ps at SS. The routed result kept 49 routing violations
+from the ECO's detailed routing (see the record "Release 1.1 run"), so
+those wires are not final.

@@ -128,3 +128,52 @@ is in the flow.
   479.2 ps after the tree and 501.7 ps on the global routes (511.8 and 536.4
   ps in the run); the trim on the global routes added 0 to 2 buffers a
   target. It was not routed.
+
+Runs of commits ccdb4bc and 9dee7a3
+===================================
+
+Commit ccdb4bc changes the top's tree and the ECO's clock wire estimate at
+the causes found on run 23 (record "desmodium_tof: core_clk balance,
+estimate against extraction", section "The causes together: commit
+ccdb4bc"). Its trial (top run 24, on run 23's placed database) and two
+clean clones, each with ``make -k signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``, ran side by side; neither clean run reached the
+top's sign-off.
+
+* Commit ccdb4bc (partition run 20, top run 25): the partition signed off
+  (SIGNOFF PASS, 27 checks, setup +23.0 ps, hold +11.4 ps, 18,510 um2,
+  the figures of runs 15 to 19). The top's tree, its balance on the global
+  routes and the ECO's first session on the extraction repeated the
+  trial's lines exactly (``FLW-1013``, ``FLW-1018``, ``FLW-1122``). The
+  ECO's detailed routing stopped with DRT-1231 (no access point at
+  ``u_frame_ctrl/pass_cycles[7]/SI``), and its retry did not start, since
+  the router's error carries only its code and the retry looked for the
+  pin's name in it. ``make -k`` then started the ECO again for a later
+  target; the run was stopped there, after 2 h 57 min.
+* Commit 9dee7a3 (partition run 21, top run 26), whose retry reads the pin
+  from the router's log: the partition signed off with the same figures.
+  The top was stopped after its placement, since the trial had shown by
+  then where that retry ends: on the trial's ECO the router stopped at a
+  second pin (``u_apb_regs/irq_status[1]/D``) after the first was cleared,
+  and the route after the second clearing ended its last iteration with 49
+  violations (spacing of the taps' clock nets to the supply on M2 and M3,
+  and shorts at four new or changed cells). A further trial on the same
+  sessions took the wires off every signal net (23,518 nets) and routed
+  them all again on the global routes: the route ended with the same 49
+  violations, so they do not come from the order of routing; their cause
+  is not traced. Since commit 23023cd, violations left fail the ECO's
+  routing stage.
+  Top run 25 had repeated the trial up to the ECO's first session, so top
+  run 26 was expected to repeat that route too; it was stopped to free its
+  cores for the trials of the next change, and its ECO was not run.
+
+On the trial's ECO result (its 49 routing violations left in), the
+sign-off command's timing classes (``--only electrical, parasitics, slack,
+corners, clocks, constrained, exceptions, sdc``) give setup and hold met in
+both modes at every corner (func SS setup +1.8 ps, hold +4.6 ps) and one
+miss: the port skew of the east tap's port registers at FF, 47.9 ps
+against 47.15 ps (7 of 143 registers; 28.5 ps at SS, 41.2 ps at TT).
+``make clock-targets`` meets every SS target and misses the FF share of
+the top's sinks against three partitions' means (72.0, 50.9 and 54.2 ps
+against 50 ps). Both misses come from branches whose delay is more wire
+than the others', as the balance record explains.

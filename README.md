@@ -30,30 +30,37 @@ SIGNOFF PASS there, and the project's clock target check fails (core_clk
 skew across both levels 106.9 ps against 100 ps, the top's own sinks up to
 71.2 ps from a partition's mean against the 50 ps share).
 
-Release 1.1 is not declared. One `make -k signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean clone of commit f1663bc (3 h 46 min, beside the trials recorded in the run record, exit status 2 from the top's sign-off run, flat timing and the clock targets)
-gave:
+Release 1.1 is not declared. The last clean run that reached both
+levels' sign-off, one `make -k signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+from a clean clone of commit f1663bc (3 h 46 min, exit status 2), gave:
 
 * `tof_lane` (partition run 19): **SIGNOFF PASS**, 27 checks, the figures of
   release 1.0 (setup +23.0 ps, hold +11.4 ps).
 * `desmodium_tof` (top run 23 with its ECO): **SIGNOFF FAIL**: setup -44.4
   ps at SS in function (`m_axis_tready` to `u_frame_buf/beat[42]`, behind
-  eight hold buffers that the ECO added for FF hold), and the port skew of
-  one register (`u_frame_buf/frame_streamed`) 50.9 ps at TT and 54.2 ps at
-  FF against 47.15 ps. The other 26 checks pass (DRC, LVS, static drop, gate-level runs, mutants among them); hold +6.5 ps worst (shift FF).
-* The project's own checks: scan shift (4 of 4 and 20 of 20 chains), four-state, Gray pointers, level figures (drop summed 1.27% and 1.14%, SLVT 3.05%), M7 (4,113 of 4,113 tracks free), the PHY view check and load and the +/-200 ppm run on the RTL pass; flat timing fails with the top's setup (-44.4 ps, 11 paths listed) and the clock targets fail with 5 misses (below). Each of the 18 bad-input targets failed as it should.
+  hold buffers that the ECO added for FF hold), and the port skew of one
+  register (`u_frame_buf/frame_streamed`) 50.9 ps at TT and 54.2 ps at FF
+  against 47.15 ps. The other 26 checks pass.
+* The project's own checks: all pass but flat timing (the top's setup) and
+  the clock targets (5 misses); each of the 18 bad-input targets failed as
+  it should.
 
-What that run changed against release 1.0, measured in records under
-`runs/`: the top's clock balance now estimates clock wires with a
-resistance and capacitance fitted to the extraction, which brought the
-top's own sinks from 106.9 ps of spread to 69.0 ps before the ECO; the
-ECO's repair sessions take sign-off's port budget reference pins, which
-made their timer agree with sign-off to 0.1 ps on run 18's layout; and a
-clone of a tap's driver that the tree builder made on the new placement is
-undone. The misses that remain and their causes are listed in the release
-notes, section "Open after the run", and in `signoff/pending`. Until a run
-gives SIGNOFF PASS at both levels with every own check passing, the design
-is not signed off.
+Commit ccdb4bc then fixed the causes of those misses (run record
+`runs/desmodium_tof_clock_balance.rst`, section "The causes together"):
+the ECO's sessions had estimated the clock nets they changed with the
+platform's clock wire and seen the east tap 48 ps late, and a tap bound
+cut the frame buffer's register cluster. Its trial on run 23's placed
+database (top run 24) meets setup and hold in both modes at every corner
+in sign-off's timing classes (func SS setup +1.8 ps, hold +4.6 ps), with
+the ECO's timer within 0.7 ps of sign-off's on every worst path, and meets
+every clock target at SS; it misses the port skew at FF (47.9 ps against
+47.15 ps, 7 of 143 port registers) and the clock targets' FF share (the
+top's sinks up to 72.0 ps from a partition's mean against 50 ps), and its
+ECO's detailed routing left 49 violations. The clean runs of commits
+ccdb4bc and 9dee7a3 were stopped at the top (partition runs 20 and 21
+signed off); record `runs/release_1_1.rst`. The open items are the rows of
+`signoff/pending`. Until a run gives SIGNOFF PASS at both levels with
+every own check passing, the design is not signed off.
 
 RTL freeze is declared at commit 3fa47cc: the RTL of both levels is frozen
 as it stands there, and a change after it needs a reason from a report, a
@@ -61,9 +68,9 @@ review or a failing test, named in its commit.
 
 The table below is release 1.0's: every figure comes from the release run
 (partition run 16, top run 18, commit e6972e2) unless its row names another
-run. The run of f1663bc (partition run 19, top run 23) is given in the list
-above and in its record, `runs/release_1_1.rst`; its open items are the
-three rows of `signoff/pending`. Figures that rest on
+run. The run of f1663bc (partition run 19, top run 23) and the trial of
+ccdb4bc (top run 24) are given in the list above and in their records;
+the open items are the rows of `signoff/pending`. Figures that rest on
 the kit's typical-only SRAM views are estimates.
 
 | Target (specification) | Level | Measured | Source |
