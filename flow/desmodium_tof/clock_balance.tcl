@@ -93,9 +93,8 @@ proc tap_pins {name} {
 # view's tree paths, which leave out the partition's own wire from the pin:
 # flat timing of run 16 put them 12.6 ps later at SS. Counted into each
 # partition's target, it brings the partitions' mean arrival to the top's;
-# left out, the partitions' means came out 14 to 21 ps after the top's
-# (run 23), their pins over the 330 ps share and the top's earliest sinks
-# more than 50 ps before their means at FF.
+# left out, the partitions' means came out 14 to 21 ps after the top's and
+# their pins over the 330 ps share (run 23).
 set ::partition_pin_offset 12.6
 
 # Targets to balance: each tap's register clock pins and each partition

@@ -16,13 +16,8 @@ source $::env(COMMON_FLOW)/eco.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Clock nets that a session changes are estimated from their placement with
-# the clock wire RC fitted to the extraction, as the balance estimates them
-# (clock_balance.tcl). With the platform's clock wire (51 ohm/um) on run
-# 23, a leaf buffer resized for clock pin slew left its input net and the
-# east trunk's last net estimated 48 ps slower than extracted in every later
-# session: the east tap looked late, FF hold on the port paths into it was
-# repaired with buffers, and setup at SS came out 44.4 ps short once routed.
+# Clock nets of earlier sessions are estimated with the fitted clock wire
+# RC, as in eco_repair.tcl, which says why
 source $::env(TOP_FLOW)/clock_balance.tcl
 clock_rc_begin
 

@@ -20,7 +20,11 @@ set_propagated_clock [all_clocks]
 # (whose top was stopped in its ECO), four frame buffer registers of the
 # centre tap came out on clone_1_trunk_centre_1, clocked at 199 ps at SS
 # where the tap's tree gave 540 ps. Each sink of such a clone moves to the
-# nearest leaf buffer of the taps' trees, and the clone is removed.
+# nearest leaf buffer of the taps' trees, and the clone is removed. The
+# cause was a tap bound that cut the frame buffer's cluster (pre_cts.tcl);
+# with the bound in the gap, the tree builder made no clone on that
+# placement (trial of commit ccdb4bc), and the step stays for a placement
+# that gives one.
 set tap_drivers [dict create]
 foreach name $::tap_nets {
     dict set tap_drivers [[net_driver [$block findNet $name]] getName] $name
