@@ -163,6 +163,16 @@ top's sign-off.
   violations, so they do not come from the order of routing; their cause
   is not traced. Since commit 23023cd, violations left fail the ECO's
   routing stage.
+* A third trial gave the ECO's routing stage the flow's own routed
+  database of the trial, with no change at all (no changed net): the
+  router stopped with DRT-1231 at the same pin
+  (``u_frame_ctrl/pass_cycles[7]/SI``) after its first optimization
+  iteration with 17 violations, where the flow's own detailed routing of
+  the same layout had ended with none. So the stage's trouble does not
+  come from the ECO's edits but from routing a routed database again in
+  that session. The stage calls a plain ``global_route`` after its
+  incremental step, which may give every net new guides against its old
+  wires; whether that is the cause is the next trial.
   Top run 25 had repeated the trial up to the ECO's first session, so top
   run 26 was expected to repeat that route too; it was stopped to free its
   cores for the trials of the next change, and its ECO was not run.
