@@ -170,9 +170,12 @@ top's sign-off.
   iteration with 17 violations, where the flow's own detailed routing of
   the same layout had ended with none. So the stage's trouble does not
   come from the ECO's edits but from routing a routed database again in
-  that session. The stage calls a plain ``global_route`` after its
-  incremental step, which may give every net new guides against its old
-  wires; whether that is the cause is the next trial.
+  that session. It is not the plain ``global_route`` that the stage calls
+  after its incremental step: without it, the same unchanged database
+  read 17 violations in the router's first iteration again, and the
+  ECO's 47 changed nets got no global route at all (FLW-1113), as the
+  stage's comment says. The router itself, run again on the routed
+  layout, finds violations in the wires that its own run left with none.
   Top run 25 had repeated the trial up to the ECO's first session, so top
   run 26 was expected to repeat that route too; it was stopped to free its
   cores for the trials of the next change, and its ECO was not run.
