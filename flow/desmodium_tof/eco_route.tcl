@@ -121,7 +121,10 @@ for {set attempt 1} {1} {incr attempt} {
 # nets to the supply, and shorts at four new or changed cells), and a
 # trial that took the wires off every signal net and routed them all again
 # on the global routes ended with the same 49, so they do not come from
-# the order of routing.
+# the order of routing. Given the flow's own routed layout with no change,
+# this stage also read violations (17) and stopped with DRT-1231 at the
+# same pin, so their cause lies in routing a routed layout again here,
+# which is not traced.
 set stream [open $::env(ECO_REPORTS)/eco_route_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
